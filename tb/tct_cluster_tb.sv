@@ -903,6 +903,7 @@ module tct_cluster_tb;
     repeat (10) @(posedge clk);
     run_march(cycles, fails, any_fail);
     $display("FIGURE mbist_cycles %0d", cycles);
+    $display("march over %0d macros: fail bits %h", 10 * tile_count, fails);
     if (cycles > 12000) fail($sformatf("march takes %0d cycles", cycles));
     if (fails !== 80'h0 || any_fail) fail($sformatf("march fails on good macros: %h", fails));
     expect_register(ADDR_MBIST, 32'h2, 32'h7);
@@ -932,6 +933,11 @@ module tct_cluster_tb;
     if (fails !== expected) fail($sformatf("fault in macro %0d, fail bits %h", macro, fails));
   endtask
 
+  function automatic void report_fault(int macro, logic [79:0] fails);
+    $display("stuck cell in macro %0d (address %0d, bit %0d, stuck at %0d): fail bits %h", macro,
+             tct_fault_pkg::fault_addr, tct_fault_pkg::fault_bit, tct_fault_pkg::fault_value, fails);
+  endfunction
+
   task automatic run_mbist_fault();
     logic [31:0] value;
     longint cycles;
@@ -953,6 +959,7 @@ module tct_cluster_tb;
     tct_fault_pkg::fault_bit = int'($urandom_range(63, 0));
     tct_fault_pkg::fault_value = 1'($urandom());
     run_march(cycles, fails, any_fail);
+    report_fault(first_macro, fails);
     expected = '0;
     expected[first_macro] = 1'b1;
     if (fails !== expected || !any_fail) fail($sformatf("fault in macro %0d, fail bits %h", first_macro, fails));
@@ -1014,6 +1021,7 @@ module tct_cluster_tb;
 
     // a clean run clears the first flags
     run_march(cycles, fails, any_fail);
+    report_fault(second_macro, fails);
     expected = '0;
     expected[second_macro] = 1'b1;
     if (fails !== expected || !any_fail) fail($sformatf("fault in macro %0d, fail bits %h", second_macro, fails));
