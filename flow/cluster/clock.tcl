@@ -14,6 +14,7 @@ estimate_parasitics -placement
 
 # repair against the propagated clocks, in every mode at both corners
 repair_design
+cluster_repair_constant_nets $repair_corners
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -376,23 +376,48 @@ foreach c {0 1 2} {
   pin_down column_head_$c $box $targets
 }
 
-# landing registers of the south tiles of columns 0 and 1 in the channel above the tile, each above the result pin
-# it takes. A word from the south row climbs two rows of tiles to its head, more than one cycle holds after the
-# tile's own output delay, so the landing register stands one row up and splits the climb.
-foreach c {0 1} {
-  set tile [dict get $tiles $c]
-  set targets {}
+# landing registers of columns 0 and 1. The south and middle tiles' stand in the channel between them, the north
+# tile's in the north margin above its pins. Over a tile the top has only m7, and the three words of a column
+# climbing in the 10 um span of the result pins overflowed it, so the global router spread them sideways in the
+# broadcast channel. Each word of the two lower tiles therefore climbs in a span of its own, bits in pin order:
+# the south tile's west of the operand pins, the middle tile's east of the result pins.
+proc landing_targets {tile c slot span} {
+  global word_bits
+  set pins {}
   foreach {name count port} [list data $word_bits res_data tag 8 res_tag last 1 res_last] {
     foreach entry [registers "^u_collector\\.g_column\\\\?\\\[$c\\\\?\\\]\\.u_head\\.land_$name\\\\?\\\[(\\d+)\\\\?\\\]"] {
       lassign $entry inst index
-      if {$index >= $count} continue
-      set pin [expr {$count > 1 ? "$port\[$index\]" : $port}]
-      lappend targets [list $inst {*}[pin_xy [$tile findITerm $pin]]]
+      if {$index / $count != $slot} continue
+      set bit [expr {$index % $count}]
+      set pin [expr {$count > 1 ? "$port\[$bit\]" : $port}]
+      lappend pins [list $inst {*}[pin_xy [$tile findITerm $pin]]]
     }
   }
+  if {![llength $span]} {
+    return $pins
+  }
+  set xs [lmap entry $pins {lindex $entry 1}]
+  set low [tcl::mathfunc::min {*}$xs]
+  set range [expr {max(1, [tcl::mathfunc::max {*}$xs] - $low)}]
+  lassign $span from to
+  lassign [$tile getLocation] tile_x
+  return [lmap entry $pins {
+    lassign $entry inst x y
+    list $inst [expr {$tile_x + [flow_dbu $from] + ($x - $low) * ([flow_dbu $to] - [flow_dbu $from]) / $range}] $y
+  }]
+}
+set lower_channel [list [expr {[flow_microns [expr {[lindex $row_y 0] + $tile_height}]] + $tile_halo}] \
+  [expr {[flow_microns [lindex $row_y 1]] - $tile_halo}]]
+set north_margin [list [expr {[flow_microns [expr {[lindex $row_y 2] + $tile_height}]] + $tile_halo}] \
+  [flow_microns [expr {$height - $margin}]]]
+foreach c {0 1} {
   set x0 [flow_microns [lindex $column_x $c]]
-  pin_down landing_$c [list $x0 [expr {[flow_microns [expr {[lindex $row_y 0] + $tile_height}]] + $tile_halo}] \
-    [expr {$x0 + [flow_microns $tile_width]}] [expr {[flow_microns [lindex $row_y 1]] - $tile_halo}]] $targets
+  set x1 [expr {$x0 + [flow_microns $tile_width]}]
+  foreach slot {0 1 2} span [list $landing_span_south $landing_span_middle {}] band [list $lower_channel $lower_channel $north_margin] {
+    set tile [dict get $tiles [expr {$c + 3 * $slot}]]
+    lassign $band y0 y1
+    pin_down landing_${c}_$slot [list $x0 $y0 $x1 $y1] [landing_targets $tile $c $slot $span]
+  }
 }
 
 # final merge, result port register and skid in the v-strip, each bit beside its res_* pin, and the merge's

@@ -18,6 +18,9 @@ scan_stitch 8.64
 # for 420 um between its ends.
 remove_buffers
 
+# a buffer at each port but the clocks, so that no port meets logic directly
+flow_buffer_ports $port_buffer_cell
+
 estimate_parasitics -placement
 repair_design
 

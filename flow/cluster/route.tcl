@@ -6,11 +6,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 foreach {layers share} $routing_adjustment {
   set_global_routing_layer_adjustment $layers $share
 }
-# a count of rounds turns off the early end. The broadcast channel above the middle row stays up to six tracks
-# over east of the column 1 register, where the lines to columns 0 and 1 run side by side, so the route is
-# taken with that overflow and the detailed router has to clear it
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build_dir/route.congestion.rpt
+# no overflow is taken into detailed routing: global routing ends in an error while any gcell is over
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/route.congestion.rpt
 estimate_parasitics -global_routing
+cluster_repair_constant_nets $repair_corners -slew_margin $route_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

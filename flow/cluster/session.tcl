@@ -38,3 +38,16 @@ proc cluster_open {stage tree_built corners} {
   cluster_read_modes $corners
   flow_set_rc
 }
+
+# the mode and test nets are constant in every mode, so the timer gives them no transition and repair passes over
+# them; their slew and load are repaired with the case analysis lifted in every mode, then the constraints are
+# read again
+proc cluster_repair_constant_nets {corners args} {
+  foreach {mode file} $::design_modes {
+    set_mode $mode
+    flow_free_case_ports
+  }
+  set_mode [lindex $::design_modes 0]
+  repair_design {*}$args
+  cluster_read_modes $corners
+}

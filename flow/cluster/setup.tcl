@@ -49,6 +49,11 @@ set output_slice_bits 16
 set regs_reach 20.0
 set register_room 1.0
 
+# spans of the words that the south and middle tiles of columns 0 and 1 send up over the tiles, from a tile's west
+# edge, clear of the operand pins (26 to 54 um) and the result pins (63 to 86 um)
+set landing_span_south {2.0 26.0}
+set landing_span_middle {90.0 114.0}
+
 # power grid: rails in the top's rows, m7 straps over the tiles and strips, m8 and m9 mesh from the bumps
 set rail_width 0.018
 set strap_m7 {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
@@ -74,6 +79,7 @@ set scan_end_avoid {^u_apb_slave\.}
 
 # placement
 set place_density 0.60
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # clock tree: priced on m7, the only layer over the tiles, and balanced to each tile's own insertion delay
 set clock_wire_layer M7
@@ -92,6 +98,7 @@ set repair_corners {SS FF}
 # keeps back a tenth of m4 to m7 only: with a quarter kept back the broadcast channel stayed a few gcells over
 set clock_min_routing_layer M4
 set routing_adjustment {M2-M3 0.25 M4-M7 0.10}
+set route_slew_margin 10
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set fill_cells {}
 foreach vt $cell_vts {
