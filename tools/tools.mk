@@ -8,8 +8,9 @@ EQUIV_TOOL := eqcheck
 # $(call synth_run,TOP,SDC,OUT_DIR,RTL_FILES)
 synth_run = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4)
 
-# $(call pnr_run,LOG,SCRIPT)
-pnr_run = $(PNR_TOOL) -no_splash -exit -threads $(THREADS) -log $(1) $(2)
+# $(call pnr_run,LOG,SCRIPT); the hooks hold the tool's own settings, and are inputs of the stages that call them
+PNR_HOOKS := tools/pnr_hooks.tcl
+pnr_run = FLOW_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -no_splash -exit -threads $(THREADS) -log $(1) $(2)
 
 include tools/equiv.mk
 
