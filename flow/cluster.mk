@@ -10,7 +10,7 @@ endif
 
 CLUSTER := build/cluster
 CLUSTER_SDC := $(sort $(wildcard constraints/cluster/*.sdc))
-CLUSTER_SETTINGS := flow/cluster/setup.tcl
+CLUSTER_SETTINGS := flow/cluster/setup.tcl $(PNR_HOOKS)
 
 # the tile database that the views are written from: a copy of the routed tile where one has been taken
 # (make cluster-tile-snapshot), so that the top stays on one tile while the tile's own flow goes on, else the

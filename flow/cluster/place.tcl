@@ -4,6 +4,8 @@ read_liberty $tile_lib
 set_dont_use $dont_use_cells
 flow_read_sdc $design_sdc
 flow_set_rc
+set_wire_rc -signal -layer $signal_wire_layer
+flow_hook place
 
 # the top's cells spread over the strips and wide channels around the tiles
 global_placement -density $place_density -timing_driven

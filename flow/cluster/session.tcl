@@ -37,6 +37,7 @@ proc cluster_open {stage tree_built corners} {
   set_dont_use $::dont_use_cells
   cluster_read_modes $corners
   flow_set_rc
+  set_wire_rc -signal -layer $::signal_wire_layer
 }
 
 # the mode and test nets are constant in every mode, so the timer gives them no transition and repair passes over

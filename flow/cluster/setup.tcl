@@ -1,3 +1,13 @@
+# settings of the layout tool's own come from the tool include, as hooks that the stages call by name
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+proc flow_hook {name} {
+  if {[llength [info commands ::flow_hook_$name]]} {
+    ::flow_hook_$name
+  }
+}
+
 # design
 set design_top tct_cluster
 set design_sdc constraints/cluster/func.sdc
@@ -77,8 +87,11 @@ set scan_out scan_out
 set scan_sync_first_stage {sync.*stage\\?\[0\\?\]}
 set scan_end_avoid {^u_apb_slave\.}
 
-# placement
+# placement; the top's long runs lie on m6 and m7, so its wires are estimated on m6 (11.9 ohm/um) and not at the
+# platform's signal average (32 ohm/um), which put a repeater every 50 um or so on the broadcast and filled the
+# broadcast channel with them
 set place_density 0.60
+set signal_wire_layer M6
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # clock tree: priced on m7, the only layer over the tiles, and balanced to each tile's own insertion delay
