@@ -180,7 +180,8 @@ cluster-early: build/cluster/synth/tct_cluster.v
 
 # the whole sign-off: both levels from RTL to GDS, the sign-off command on each, then the project's own checks
 # of what it does not measure; outside CI
-SIGNOFF_CHECKS := tile-scan tile-march tile-targets reset-check cluster-scan cluster-march flat-timing
+SIGNOFF_CHECKS := tile-scan tile-march tile-targets reset-check cluster-scan cluster-march \
+  flat-timing,flat-timing-selftest
 
 signoff:
 	$(MAKE) tile-final
@@ -189,21 +190,34 @@ signoff:
 	signoff run signoff/cluster.toml -j 4
 	tests/landing.sh $(SIGNOFF_CHECKS)
 
-# flat timing of both levels with every tile's parasitics, from the sign-off runs' layouts, every mode at SS
-# (setup) and FF (hold)
+# flat timing of both levels with every tile's parasitics, from the sign-off runs' layouts (or the runs that
+# FLAT_TOP_RUN and FLAT_TILE_RUN name): every mode at SS and FF, setup and hold at each; every session runs and
+# writes its report before the target fails
 FLAT_MODES := func mbist shift
+FLAT_CORNERS := SS FF
+FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/cluster
+FLAT_TILE_RUN ?= $(SIGNOFF_OUT)/tile
+FLAT := build/checks_timing/flat
+
+flat-timing: THREADS = 4
 
 flat-timing:
-	@mkdir -p build/flat
-	@for mode in $(FLAT_MODES); do \
-	  for corner in SS FF; do \
-	    FLOW_ROOT=$(CURDIR) FLAT_TOP_RUN=$(SIGNOFF_OUT)/cluster FLAT_TILE_RUN=$(SIGNOFF_OUT)/tile FLAT_MODE=$$mode \
-	      FLAT_CORNER=$$corner FLAT_REPORT=build/flat/$$mode.$$corner.rpt \
-	      $(call pnr_run,build/flat/$$mode.$$corner.log,flow/check/flat_timing.tcl) > /dev/null \
-	      || { tail -3 build/flat/$$mode.$$corner.log; exit 1; }; \
-	    head -3 build/flat/$$mode.$$corner.rpt | tail -2 | tr '\n' ' ' | sed "s/^/$$mode $$corner: /"; echo; \
+	@mkdir -p $(FLAT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    rm -f $(FLAT)/$$mode.$$corner.rpt; \
+	    FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_REPORT=$(FLAT)/$$mode.$$corner.rpt \
+	      $(call pnr_run,$(FLAT)/$$mode.$$corner.log,flow/check/flat_timing.tcl) > /dev/null || status=1; \
+	    if [ -f $(FLAT)/$$mode.$$corner.rpt ]; then \
+	      grep '^\(setup\|hold\) worst\|^fault\|^result' $(FLAT)/$$mode.$$corner.rpt | sed "s/^/$$mode $$corner: /"; \
+	    else \
+	      echo "$$mode $$corner: no report"; tail -3 $(FLAT)/$$mode.$$corner.log; status=1; \
+	    fi; \
 	  done; \
-	done
+	done; \
+	exit $$status
 
 clean-tile:
 	rm -rf $(TILE)

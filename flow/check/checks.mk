@@ -53,3 +53,37 @@ tile-targets-selftest: $(CHECKS)/top_stages.log
 	  grep "^target $$expected missed" $(CHECKS)/case_$$name.log | sed "s|^|$$name: |" \
 	    || { echo "$$name: $$expected was not missed"; tail -3 $(CHECKS)/case_$$name.log; exit 1; }; \
 	done
+
+# flat timing cases; flat-timing itself and its run folders are in the Makefile
+CHECKS_TIMING := build/checks_timing
+FLAT_CASES := $(sort $(wildcard tests/cases/flat_timing/*))
+
+.PHONY: flat-timing-selftest
+
+flat-timing-selftest: THREADS = 4
+
+# each case must make the flat timing of func at SS fail with the fault that its first line names: an SDC is
+# read in place of the mode's, a script makes broken copies of the runs
+flat-timing-selftest:
+	@mkdir -p $(FLAT)/cases
+	@for case in $(FLAT_CASES); do \
+	  name=$$(basename $${case%.*}); \
+	  expected=$$(sed -n '1s/^# fault \([^:]*\):.*/\1/p' $$case); \
+	  [ -n "$$expected" ] || { echo "$$name: the first line names no fault"; exit 1; }; \
+	  top=$(FLAT_TOP_RUN); tile=$(FLAT_TILE_RUN); sdc=; \
+	  case $$case in \
+	    *.sdc) sdc=$$case;; \
+	    *.sh) rm -rf $(FLAT)/cases/$$name; \
+	      bash $$case $(FLAT_TOP_RUN) $(FLAT_TILE_RUN) $(FLAT)/cases/$$name || { echo "$$name: no case built"; exit 1; }; \
+	      top=$(FLAT)/cases/$$name/cluster; tile=$(FLAT)/cases/$$name/tile;; \
+	  esac; \
+	  rm -f $(FLAT)/cases/$$name.rpt; \
+	  if FLAT_SDC=$$sdc FLAT_TOP_RUN=$$top FLAT_TILE_RUN=$$tile FLAT_MODE=func FLAT_CORNER=SS \
+	    FLAT_REPORT=$(FLAT)/cases/$$name.rpt $(call pnr_run,$(FLAT)/cases/$$name.log,flow/check/flat_timing.tcl) \
+	    > /dev/null; then \
+	    echo "$$name: flat timing passed"; exit 1; \
+	  fi; \
+	  found=$$(grep -m1 "^fault .*$$expected" $(FLAT)/cases/$$name.rpt) \
+	    || { echo "$$name: no fault '$$expected'"; tail -3 $(FLAT)/cases/$$name.log; exit 1; }; \
+	  echo "$$name: $$found"; \
+	done
