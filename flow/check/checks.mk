@@ -54,13 +54,13 @@ tile-targets-selftest: $(CHECKS)/top_stages.log
 	    || { echo "$$name: $$expected was not missed"; tail -3 $(CHECKS)/case_$$name.log; exit 1; }; \
 	done
 
-# flat timing cases; flat-timing itself and its run folders are in the Makefile
+# flat timing cases and capture hold; flat-timing itself and its run folders are in the Makefile
 CHECKS_TIMING := build/checks_timing
 FLAT_CASES := $(sort $(wildcard tests/cases/flat_timing/*))
 
-.PHONY: flat-timing-selftest
+.PHONY: flat-timing-selftest capture-views capture-hold capture-hold-selftest
 
-flat-timing-selftest: THREADS = 4
+flat-timing-selftest capture-hold capture-hold-selftest: THREADS = 4
 
 # each case must make the flat timing of func at SS fail with the fault that its first line names: an SDC is
 # read in place of the mode's, a script makes broken copies of the runs
@@ -85,5 +85,49 @@ flat-timing-selftest:
 	  fi; \
 	  found=$$(grep -m1 "^fault .*$$expected" $(FLAT)/cases/$$name.rpt) \
 	    || { echo "$$name: no fault '$$expected'"; tail -3 $(FLAT)/cases/$$name.log; exit 1; }; \
+	  echo "$$name: $$found"; \
+	done
+
+# capture hold of the routed top at SS and FF, from the top's sign-off run and copies of the tile's timing views
+CAPTURE_TOP_RUN ?= $(SIGNOFF_OUT)/cluster
+CAPTURE_TILE_VIEWS ?= build/cluster/tile
+CAPTURE := $(CHECKS_TIMING)/capture
+CAPTURE_CORNERS := SS FF
+CAPTURE_CASES := $(sort $(wildcard tests/cases/capture_hold/*.sdc))
+
+capture-views:
+	@mkdir -p $(CAPTURE)/views
+	cp $(CAPTURE_TILE_VIEWS)/tct_tile_ss.lib $(CAPTURE_TILE_VIEWS)/tct_tile_ff.lib $(CAPTURE)/views/
+
+capture-hold: capture-views
+	@status=0; \
+	for corner in $(CAPTURE_CORNERS); do \
+	  rm -f $(CAPTURE)/$$corner.rpt; \
+	  CAPTURE_TOP_RUN=$(CAPTURE_TOP_RUN) CAPTURE_TILE_VIEWS=$(CAPTURE)/views CAPTURE_CORNER=$$corner \
+	    CAPTURE_REPORT=$(CAPTURE)/$$corner.rpt $(call pnr_run,$(CAPTURE)/$$corner.log,flow/check/capture_hold.tcl) \
+	    > /dev/null || status=1; \
+	  if [ -f $(CAPTURE)/$$corner.rpt ]; then \
+	    grep '^apb side\|^crossing\|^mode\|^fault\|^result' $(CAPTURE)/$$corner.rpt | sed "s/^/$$corner: /"; \
+	  else \
+	    echo "$$corner: no report"; tail -3 $(CAPTURE)/$$corner.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# each case, read after the capture constraints, must make the check fail at SS with the fault that its first
+# line names
+capture-hold-selftest: capture-views
+	@for case in $(CAPTURE_CASES); do \
+	  name=$$(basename $$case .sdc); \
+	  expected=$$(sed -n '1s/^# fault \([^:]*\):.*/\1/p' $$case); \
+	  [ -n "$$expected" ] || { echo "$$name: the first line names no fault"; exit 1; }; \
+	  rm -f $(CAPTURE)/case_$$name.rpt; \
+	  if CAPTURE_CASE=$$case CAPTURE_TOP_RUN=$(CAPTURE_TOP_RUN) CAPTURE_TILE_VIEWS=$(CAPTURE)/views CAPTURE_CORNER=SS \
+	    CAPTURE_REPORT=$(CAPTURE)/case_$$name.rpt \
+	    $(call pnr_run,$(CAPTURE)/case_$$name.log,flow/check/capture_hold.tcl) > /dev/null; then \
+	    echo "$$name: capture hold passed"; exit 1; \
+	  fi; \
+	  found=$$(grep -m1 "^fault .*$$expected" $(CAPTURE)/case_$$name.rpt) \
+	    || { echo "$$name: no fault '$$expected'"; tail -3 $(CAPTURE)/case_$$name.log; exit 1; }; \
 	  echo "$$name: $$found"; \
 	done
