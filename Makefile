@@ -181,7 +181,7 @@ cluster-early: build/cluster/synth/tct_cluster.v
 # the whole sign-off: both levels from RTL to GDS, the sign-off command on each, then the project's own checks
 # of what it does not measure; outside CI
 SIGNOFF_CHECKS := tile-scan tile-march tile-targets reset-check cluster-scan cluster-march \
-  flat-timing,flat-timing-selftest,capture-hold,capture-hold-selftest
+  flat-timing,flat-timing-selftest,capture-hold,capture-hold-selftest ir-sum,ir-sum-selftest
 
 signoff:
 	$(MAKE) tile-final

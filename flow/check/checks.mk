@@ -54,11 +54,12 @@ tile-targets-selftest: $(CHECKS)/top_stages.log
 	    || { echo "$$name: $$expected was not missed"; tail -3 $(CHECKS)/case_$$name.log; exit 1; }; \
 	done
 
-# flat timing cases and capture hold; flat-timing itself and its run folders are in the Makefile
+# flat timing cases, capture hold and the levels' IR drop; flat-timing itself and its run folders are in the
+# Makefile
 CHECKS_TIMING := build/checks_timing
 FLAT_CASES := $(sort $(wildcard tests/cases/flat_timing/*))
 
-.PHONY: flat-timing-selftest capture-views capture-hold capture-hold-selftest
+.PHONY: flat-timing-selftest capture-views capture-hold capture-hold-selftest ir-sum ir-sum-selftest
 
 flat-timing-selftest capture-hold capture-hold-selftest: THREADS = 4
 
@@ -130,4 +131,36 @@ capture-hold-selftest: capture-views
 	  found=$$(grep -m1 "^fault .*$$expected" $(CAPTURE)/case_$$name.rpt) \
 	    || { echo "$$name: no fault '$$expected'"; tail -3 $(CAPTURE)/case_$$name.log; exit 1; }; \
 	  echo "$$name: $$found"; \
+	done
+
+# static IR drop of both levels against their shares and the rail's whole limit
+IR_TILE_REPORT ?= $(SIGNOFF_OUT)/tile/report.json
+IR_CLUSTER_REPORT ?= $(SIGNOFF_OUT)/cluster/report.json
+IR_CASES := $(sort $(wildcard tests/cases/ir_sum/*.json))
+
+ir-sum:
+	@python3 flow/check/ir_sum.py $(IR_TILE_REPORT) $(IR_CLUSTER_REPORT)
+
+# a case stands for the level its name starts with, beside the tile's real report or the passing cluster case;
+# its "case" entry says whether it passes or which fault it must raise
+ir-sum-selftest:
+	@for case in $(IR_CASES); do \
+	  name=$$(basename $$case .json); \
+	  expected=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["case"].split(":")[0])' $$case); \
+	  case "$$expected" in pass|fault\ ?*) ;; *) echo "$$name: its case entry names no result"; exit 1;; esac; \
+	  case $$name in \
+	    tile_*) reports="$$case tests/cases/ir_sum/cluster_within.json";; \
+	    *) reports="$(IR_TILE_REPORT) $$case";; \
+	  esac; \
+	  python3 flow/check/ir_sum.py $$reports > $(CHECKS_TIMING)/ir_case_$$name.log; \
+	  status=$$?; \
+	  if [ "$$expected" = pass ]; then \
+	    [ $$status -eq 0 ] || { echo "$$name: failed"; grep '^fault' $(CHECKS_TIMING)/ir_case_$$name.log; exit 1; }; \
+	    echo "$$name: $$(tail -1 $(CHECKS_TIMING)/ir_case_$$name.log)"; \
+	  else \
+	    [ $$status -ne 0 ] || { echo "$$name: passed"; exit 1; }; \
+	    found=$$(grep -m1 "^fault .*$${expected#fault }" $(CHECKS_TIMING)/ir_case_$$name.log) \
+	      || { echo "$$name: no $$expected"; exit 1; }; \
+	    echo "$$name: $$found"; \
+	  fi; \
 	done
