@@ -349,10 +349,50 @@ foreach c {0 1 2} {
     [expr {$c < 2 ? $channel_north : $strip_middle}]] $targets
 }
 
+# result words of columns 0 and 1: over a tile the top has only m7, which one word's 139 wires fill in the 10 um
+# span of the result pins, so each tile's word climbs in a span of its own, bits in pin order: the south tile's
+# west of the operand pins, the middle tile's east of the result pins and the north tile's above its pins. Its
+# landing registers and its buffer in the column head stand in that span, so that no wire over a tile needs a
+# sideways step; the repairs led such wires round the north tile through the v-strip, and with the steps in the
+# broadcast channel they overflowed it. The south tile's landing registers stand in the south margin, since its
+# word would climb two rows from the tile's outputs in one cycle.
+proc result_pins {tile} {
+  global word_bits
+  set pins {}
+  foreach {name count port} [list data $word_bits res_data tag 8 res_tag last 1 res_last] {
+    for {set bit 0} {$bit < $count} {incr bit} {
+      set pin [expr {$count > 1 ? "$port\[$bit\]" : $port}]
+      dict set pins $name.$bit [pin_xy [$tile findITerm $pin]]
+    }
+  }
+  return $pins
+}
+proc climb_spans {tile span} {
+  set pins [result_pins $tile]
+  if {![llength $span]} {
+    return [dict map {key xy} $pins {lindex $xy 0}]
+  }
+  set xs [lmap xy [dict values $pins] {lindex $xy 0}]
+  set low [tcl::mathfunc::min {*}$xs]
+  set range [expr {max(1, [tcl::mathfunc::max {*}$xs] - $low)}]
+  lassign $span from to
+  lassign [$tile getLocation] tile_x
+  return [dict map {key xy} $pins {
+    expr {$tile_x + [flow_dbu $from] + ([lindex $xy 0] - $low) * ([flow_dbu $to] - [flow_dbu $from]) / $range}
+  }]
+}
+foreach c {0 1} {
+  foreach slot {0 1 2} span [list $landing_span_south $landing_span_middle {}] {
+    set tile [dict get $tiles [expr {$c + 3 * $slot}]]
+    set climb($c,$slot) [climb_spans $tile $span]
+    set pin_y($c,$slot) [lindex [dict get [result_pins $tile] data.0] 1]
+  }
+}
+
 # result column heads: columns 0 and 1 in the north margin above their tiles, column 2 in the h-strip beside its
-# column register and, where that is full, down the east margin; each word bit above the result pin it comes
-# from. The landing registers of the words are left to the placer, which puts them between the tiles and the
-# head; their valids stand at the head, since each drives the load enables of its buffer.
+# column register and, where that is full, down the east margin. A buffer's word and tag stand in the span of its
+# tile's climb, the rest above the north tile's result pins; the valids stand at the head, since each drives the
+# load enables of its buffer.
 foreach c {0 1 2} {
   set tile [dict get $tiles [expr {$c < 2 ? $c + 6 : $c + 3}]]
   set head_y [expr {$c < 2 ? [lindex $row_y 2] + $tile_height : [flow_dbu $strip_south]}]
@@ -360,7 +400,11 @@ foreach c {0 1 2} {
   set targets {}
   foreach entry [registers "^u_collector\\.g_column\\\\?\\\[$c\\\\?\\\]\\.u_head\\.(?!land_(?!valid))(?:.*(?:word|pair)\\\\?\\\[(\\d+)\\\\?\\\])?"] {
     lassign $entry inst index
-    if {$index eq ""} {
+    set name [$inst getName]
+    if {$c < 2 && [regexp {g_buffer\\?\[(\d)\\?\]\.u_buffer\.(?:(first|second)_word|(tag))\\?\[(\d+)\\?\]} $name -> slot word tag bit]} {
+      set key [expr {$word ne "" ? "data.$bit" : "tag.$bit"}]
+      lappend targets [list $inst [dict get $climb($c,$slot) $key] $head_y]
+    } elseif {$index eq ""} {
       lappend targets [list $inst {*}$valid_xy]
     } else {
       lappend targets [list $inst [lindex [pin_xy [$tile findITerm "res_data\[[expr {$index % $word_bits}]\]"]] 0] $head_y]
@@ -376,47 +420,29 @@ foreach c {0 1 2} {
   pin_down column_head_$c $box $targets
 }
 
-# landing registers of columns 0 and 1. The south and middle tiles' stand in the channel between them, the north
-# tile's in the north margin above its pins. Over a tile the top has only m7, and the three words of a column
-# climbing in the 10 um span of the result pins overflowed it, so the global router spread them sideways in the
-# broadcast channel. Each word of the two lower tiles therefore climbs in a span of its own, bits in pin order:
-# the south tile's west of the operand pins, the middle tile's east of the result pins.
-proc landing_targets {tile c slot span} {
-  global word_bits
-  set pins {}
-  foreach {name count port} [list data $word_bits res_data tag 8 res_tag last 1 res_last] {
-    foreach entry [registers "^u_collector\\.g_column\\\\?\\\[$c\\\\?\\\]\\.u_head\\.land_$name\\\\?\\\[(\\d+)\\\\?\\\]"] {
-      lassign $entry inst index
-      if {$index / $count != $slot} continue
-      set bit [expr {$index % $count}]
-      set pin [expr {$count > 1 ? "$port\[$bit\]" : $port}]
-      lappend pins [list $inst {*}[pin_xy [$tile findITerm $pin]]]
-    }
-  }
-  if {![llength $span]} {
-    return $pins
-  }
-  set xs [lmap entry $pins {lindex $entry 1}]
-  set low [tcl::mathfunc::min {*}$xs]
-  set range [expr {max(1, [tcl::mathfunc::max {*}$xs] - $low)}]
-  lassign $span from to
-  lassign [$tile getLocation] tile_x
-  return [lmap entry $pins {
-    lassign $entry inst x y
-    list $inst [expr {$tile_x + [flow_dbu $from] + ($x - $low) * ([flow_dbu $to] - [flow_dbu $from]) / $range}] $y
-  }]
-}
-set lower_channel [list [expr {[flow_microns [expr {[lindex $row_y 0] + $tile_height}]] + $tile_halo}] \
-  [expr {[flow_microns [lindex $row_y 1]] - $tile_halo}]]
-set north_margin [list [expr {[flow_microns [expr {[lindex $row_y 2] + $tile_height}]] + $tile_halo}] \
-  [flow_microns [expr {$height - $margin}]]]
+# landing registers of columns 0 and 1 in their words' spans: the south tile's in the south margin, the middle
+# tile's in the channel below it and the north tile's in the north margin
+set bands [list \
+  [list [flow_microns $margin] [expr {[flow_microns [lindex $row_y 0]] - $tile_halo}]] \
+  [list [expr {[flow_microns [expr {[lindex $row_y 0] + $tile_height}]] + $tile_halo}] \
+    [expr {[flow_microns [lindex $row_y 1]] - $tile_halo}]] \
+  [list [expr {[flow_microns [expr {[lindex $row_y 2] + $tile_height}]] + $tile_halo}] \
+    [flow_microns [expr {$height - $margin}]]]]
 foreach c {0 1} {
   set x0 [flow_microns [lindex $column_x $c]]
   set x1 [expr {$x0 + [flow_microns $tile_width]}]
-  foreach slot {0 1 2} span [list $landing_span_south $landing_span_middle {}] band [list $lower_channel $lower_channel $north_margin] {
-    set tile [dict get $tiles [expr {$c + 3 * $slot}]]
+  foreach slot {0 1 2} band $bands {
+    set targets {}
+    foreach {name count} [list data $word_bits tag 8 last 1] {
+      foreach entry [registers "^u_collector\\.g_column\\\\?\\\[$c\\\\?\\\]\\.u_head\\.land_$name\\\\?\\\[(\\d+)\\\\?\\\]"] {
+        lassign $entry inst index
+        if {$index / $count == $slot} {
+          lappend targets [list $inst [dict get $climb($c,$slot) $name.[expr {$index % $count}]] $pin_y($c,$slot)]
+        }
+      }
+    }
     lassign $band y0 y1
-    pin_down landing_${c}_$slot [list $x0 $y0 $x1 $y1] [landing_targets $tile $c $slot $span]
+    pin_down landing_${c}_$slot [list $x0 $y0 $x1 $y1] $targets
   }
 }
 

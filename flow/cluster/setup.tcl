@@ -59,8 +59,8 @@ set output_slice_bits 16
 set regs_reach 20.0
 set register_room 1.0
 
-# spans of the words that the south and middle tiles of columns 0 and 1 send up over the tiles, from a tile's west
-# edge, clear of the operand pins (26 to 54 um) and the result pins (63 to 86 um)
+# spans in which the words of the south and middle tiles of columns 0 and 1 climb over the tiles, from a tile's
+# west edge, clear of the operand pins (26 to 54 um) and the result pins (63 to 86 um)
 set landing_span_south {2.0 26.0}
 set landing_span_middle {90.0 114.0}
 
