@@ -156,8 +156,9 @@ tile-stage-selftest: $(TILE)/place.odb
 	    $(call pnr_run,$(TILE)/stage_case_$$name.log,flow/check/stage_checks.tcl) > /dev/null; then \
 	    echo "$$name: the stage checks found no fault"; exit 1; \
 	  fi; \
-	  grep -m1 '^fault' $(TILE)/stage_case_$$name.log | sed "s|^|$$name: |" \
+	  fault=$$(grep -m1 '^fault' $(TILE)/stage_case_$$name.log) \
 	    || { echo "$$name: the checks stopped without a fault"; tail -3 $(TILE)/stage_case_$$name.log; exit 1; }; \
+	  echo "$$name: $$fault"; \
 	done
 
 # landing checks, as CI runs them: the functional sign-off of each level runs beside the flow
@@ -180,7 +181,8 @@ cluster-early: build/cluster/synth/tct_cluster.v
 
 # the whole sign-off: both levels from RTL to GDS, the sign-off command on each, then the project's own checks
 # of what it does not measure; outside CI
-SIGNOFF_CHECKS := tile-scan tile-march tile-targets reset-check cluster-scan cluster-march \
+SIGNOFF_CHECKS := tile-scan tile-scan-selftest tile-march tile-march-selftest tile-targets reset-check reset-check-selftest \
+  cluster-scan cluster-scan-selftest cluster-march cluster-march-selftest \
   flat-timing,flat-timing-selftest,capture-hold,capture-hold-selftest ir-sum,ir-sum-selftest
 
 signoff:

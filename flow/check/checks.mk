@@ -50,8 +50,9 @@ tile-targets-selftest: $(CHECKS)/top_stages.log
 	    > /dev/null; then \
 	    echo "$$name: the targets were all met"; exit 1; \
 	  fi; \
-	  grep "^target $$expected missed" $(CHECKS)/case_$$name.log | sed "s|^|$$name: |" \
+	  missed=$$(grep "^target $$expected missed" $(CHECKS)/case_$$name.log) \
 	    || { echo "$$name: $$expected was not missed"; tail -3 $(CHECKS)/case_$$name.log; exit 1; }; \
+	  echo "$$missed" | sed "s|^|$$name: |"; \
 	done
 
 # flat timing cases, capture hold and the levels' IR drop; flat-timing itself and its run folders are in the
