@@ -317,9 +317,10 @@ foreach entry [registers {^u_router\.(?!port_data|slice_|return_|busy|eout_error
 pin_down router [list [flow_microns $notch_x] $strip_middle [flow_microns [expr {$width - $margin}]] $strip_north] \
   $targets
 
-# core reset synchronizer at the notch's inner corner, next to the rst_n pin
+# both synchronizers of rst_n at the notch's inner corner, next to its pin: the apb side's copy has one core
+# cycle from the pin, and placed beside the apb slave it missed that by 77 ps
 pin_down reset_sync [list [expr {$hub_x - $reset_box}] [expr {$strip_north - $reset_box}] $hub_x $strip_north] \
-  [lmap entry [registers {^u_reset_sync\.}] {list [lindex $entry 0] $notch_x $notch_y}]
+  [lmap entry [registers {^u_(?:apb_core_)?reset_sync\.}] {list [lindex $entry 0] $notch_x $notch_y}]
 
 # column registers: columns 0 and 1 in the channel between the middle and north rows, each bit above the pin
 # of the north tile that it drives, column 2 in the h-strip below the port register above the middle tile

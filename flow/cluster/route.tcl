@@ -11,7 +11,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/route
 estimate_parasitics -global_routing
 cluster_repair_constant_nets $repair_corners -slew_margin $route_slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion_repaired.rpt

@@ -112,6 +112,10 @@ set repair_corners {SS FF}
 set clock_min_routing_layer M4
 set routing_adjustment {M2-M3 0.25 M4-M7 0.10}
 set route_slew_margin 10
+
+# hold after global routing: at a margin of 0 the repair also padded ends that already met, 3,308 buffers that
+# overflowed the global route again; just under 0 it leaves those, and the ends met hold by 0.4 ps (run C9)
+set route_hold_margin -1
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set fill_cells {}
 foreach vt $cell_vts {
