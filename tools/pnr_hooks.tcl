@@ -8,3 +8,9 @@
 proc flow_hook_place {} {
   set_signoff_parts -noise_cures 0
 }
+
+# the routed top's hold round: ends that meet the margin keep what they have, since padding them all took thousands
+# of buffers
+proc flow_hook_eco_hold {} {
+  repair_timing -hold -hold_margin $::eco_hold_margin -hold_missed_only
+}
