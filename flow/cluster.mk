@@ -25,7 +25,7 @@ TILE_VIEW_CORNERS := ss ff tt
 # $(call synth_cluster_run,TOP,SDC,OUT_DIR,TILE_LIB,RTL_FILES)
 synth_cluster_run ?= $(SYNTH_TOOL) tools/synth_cluster.tcl $(1) $(2) $(3) $(THREADS) $(4) $(5)
 
-.PHONY: cluster cluster-tile-snapshot cluster-views cluster-synth cluster-floorplan cluster-place cluster-clock cluster-route cluster-final \
+.PHONY: cluster cluster-tile-snapshot cluster-views cluster-synth cluster-floorplan cluster-place cluster-clock cluster-route cluster-eco cluster-final \
   cluster-picture cluster-power-sources cluster-check cluster-check-selftest clean-cluster
 
 cluster: cluster-place cluster-check cluster-check-selftest
@@ -103,6 +103,17 @@ $(CLUSTER)/route.odb: $(CLUSTER)/route.stamp
 	$(call flow_stage,cluster,route)
 	@cat $(CLUSTER)/route.timing.rpt
 
+# one round of repair on the routed top's extracted wires
+cluster-eco: $(CLUSTER)/eco.odb
+
+$(CLUSTER)/eco.stamp: $(CLUSTER)/route.odb FORCE
+	$(call content_stamp,$(CLUSTER)/route.odb $(TILE_VIEWS)/tct_tile_ss.lib $(TILE_VIEWS)/tct_tile_ff.lib $(FLOW_LIBRARY) \
+	  $(CLUSTER_SETTINGS) flow/cluster/session.tcl flow/cluster/eco.tcl $(CLUSTER_SDC),)
+
+$(CLUSTER)/eco.odb: $(CLUSTER)/eco.stamp
+	$(call flow_stage,cluster,eco)
+	@cat $(CLUSTER)/eco.timing.rpt
+
 # top hand-off: final DEF and netlist, and the GDS merged with the cells' layouts and the tile's own GDS for
 # every instance
 # KLayout finds a relative LEF path from the DEF's folder, so the tile's abstract is named by its full path
@@ -111,7 +122,7 @@ CLUSTER_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc
 
 cluster-final: $(CLUSTER)/final/tct_cluster.gds
 
-$(CLUSTER)/final/tct_cluster.def: $(CLUSTER)/route.odb flow/cluster/final.tcl
+$(CLUSTER)/final/tct_cluster.def: $(CLUSTER)/eco.odb flow/cluster/final.tcl
 	$(call flow_stage,cluster,final)
 
 $(CLUSTER)/final/tct_cluster.gds: $(CLUSTER)/final/tct_cluster.def $(TILE_GDS) flow/cluster/gds.py

@@ -1,4 +1,4 @@
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 set final $build_dir/final
 file mkdir $final

@@ -3,9 +3,11 @@ if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
 proc flow_hook {name} {
-  if {[llength [info commands ::flow_hook_$name]]} {
-    ::flow_hook_$name
+  if {![llength [info commands ::flow_hook_$name]]} {
+    return 0
   }
+  ::flow_hook_$name
+  return 1
 }
 
 # design
@@ -116,6 +118,9 @@ set route_slew_margin 10
 # hold after global routing: at a margin of 0 the repair also padded ends that already met, 3,308 buffers that
 # overflowed the global route again; just under 0 it leaves those, and the ends met hold by 0.4 ps (run C9)
 set route_hold_margin -1
+
+# the routed top's last hold misses on extracted wires, repaired to this margin
+set eco_hold_margin 5
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set fill_cells {}
 foreach vt $cell_vts {
