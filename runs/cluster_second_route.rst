@@ -1,0 +1,92 @@
+Cluster, second route
+=====================
+
+Run C5 was routed with an overflow of 4,274 in the broadcast channel, east of
+column 1's register. The first run of this series counted the wires that
+crossed that stretch by where they came from. Of 896 nets in the overfull
+gcells between x = 300 and 335 µm, 421 were the broadcast, 232 the landed
+words of the lower tiles and 139 the north tile's own result word. The result
+wires ran east along the channel and up the v-strip, round the north tile,
+although m7 over the tile was free (151 guides crossed the middle of T7, 561
+the middle of T3).
+
+Three causes were found and mended one run at a time.
+
+* The words of a column climbed in the 10 µm span of the result pins, which
+  one word fills on m7. The words of the lower tiles now climb in spans of
+  their own (2 to 26 µm and 90 to 114 µm from the tile's west edge), and their
+  landing registers and their buffers in the column head stand in those spans
+  (``flow/cluster/floorplan.tcl``).
+* The repairs led wires that needed a sideways step over a tile round the tile
+  through the v-strip, with their buffers there: bit 60 of T7's word had two
+  repeaters at x = 337.5 µm. With every landing register and head buffer in
+  its word's span, no wire over a tile needs a sideways step.
+* The placement's repairs held the tiles' inputs and the wires over the tiles
+  to 192 ps of slew against the 320 ps that Liberty allows, and put 9,676
+  repeaters in, most of them in the broadcast channel. Without those cures
+  (``tools/pnr_hooks.tcl``) it put in 5,030.
+
+The top's ports got buffers (``flow_buffer_ports``), the mode and test nets
+are repaired with the case analysis lifted in every mode, and global routing
+no longer accepts overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Placed WNS
+     - After the tree
+     - Global route
+   * - C7
+     - 826a355
+     - word spans (landing registers only), port buffers, constant nets
+     - −285.6
+     - +7.9, hold +10.0
+     - overflow, worst 149% at (327.2, 352.3) µm
+   * - C8
+     - (wire estimate on M6)
+     - wires estimated on M6 instead of the platform's average
+     - −266.4, 9,676 repeaters
+     - −113.1 (``rst_n``)
+     - not run
+   * - C9
+     - 6a62173
+     - no cures against switching neighbours
+     - −119.5, 5,030 repeaters
+     - +7.8, hold +10.6
+     - overflow, worst 146% at (327.2, 365.9) µm
+   * - C10
+     - e441402
+     - head buffers in the spans, south tiles' landing in the south margin
+     - −118.0
+     - +2.7, hold +11.6
+     - no overflow; hold repair at a 10 ps margin then added 3,306 buffers
+       and an overflow of 4,178; stopped in detailed routing
+   * - C11
+     - ed7f02b
+     - apb side's ``rst_n`` synchronizer at the pin, hold after global
+       routing only where ends miss
+     - −5.0
+     - +8.9, hold +10.9
+     - no overflow (1,414 gcell edges over the adjusted capacity, all with
+       free tracks)
+
+Run C11 was routed in detail without a marker of its own: the router's last
+count, 1,062, is exactly the pins on the notch's edges, which it reports
+against the notch and cannot mend (sign-off's routing check leaves those
+out). On extracted wires the flow read::
+
+    scene SS       setup +5.25 ps   hold  -1.60 ps (scan_in[8] into tile 1)
+    scene shift_FF setup           hold -13.00 ps (apb_pslverr and four apb_prdata outputs)
+
+Moving the south tiles' landing registers to the south margin made the
+tree's farthest register sinks 180 µm farther from the root at the notch, so
+the tiles' clock pins came at 500 ps instead of 340 ps and the top's registers
+at 858 ps instead of 668 ps. The ``rst_n`` budget of one cycle counts from
+that mean, which leaves about 45 ps to the synchronizers beside the pin.
+
+The hold misses go to an ECO round on the routed database
+(``flow/cluster/eco.tcl``), which repairs only the ends that miss a 5 ps
+margin, since a repair of every end took thousands of buffers.
