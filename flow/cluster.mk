@@ -133,9 +133,9 @@ $(CLUSTER)/final/tct_cluster.gds: $(CLUSTER)/final/tct_cluster.def $(TILE_GDS) f
 # a picture of the routed top, drawn by OpenROAD from the final DEF
 cluster-picture: $(CLUSTER)/final.png
 
-$(CLUSTER)/final.png: $(CLUSTER)/final/tct_cluster.def flow/lib/picture.tcl
+$(CLUSTER)/final.png: $(CLUSTER)/final/tct_cluster.def flow/cluster/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_LEFS="$(CLUSTER_LEFS)" FLOW_PICTURE_DEF=$(CLUSTER)/final/tct_cluster.def \
-	  FLOW_PICTURE=$@ openroad -no_splash -exit -threads $(THREADS) flow/lib/picture.tcl > $(CLUSTER)/picture.log 2>&1
+	  FLOW_PICTURE=$@ openroad -no_splash -exit -threads $(THREADS) flow/cluster/picture.tcl > $(CLUSTER)/picture.log 2>&1
 
 # sign-off's supply sources at the bump sites that the floorplan found
 cluster-power-sources: $(CLUSTER)/floorplan.odb
