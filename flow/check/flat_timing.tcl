@@ -96,7 +96,28 @@ foreach tile $tiles {
 
 # constraints, after the parasitics, since the port budgets refer to the mean clock arrival at the registers;
 # the top's parasitics are then read again because a load set after them is timed wrongly until they are
+# the budgets count from the mean clock arrival at the top's own registers, as at the top alone, so the helper
+# that the constraints source gets a wrapper that leaves out the registers inside the tiles
 set ::clock_tree_built 1
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[llength [info commands ::clock_arrival::sinks]] && ![llength [info commands ::clock_arrival::flat_sinks]]} {
+    rename ::clock_arrival::sinks ::clock_arrival::flat_sinks
+    proc ::clock_arrival::sinks {clock} {
+      set top {}
+      dict for {corner pins} [::clock_arrival::flat_sinks $clock] {
+        dict for {pin latency} $pins {
+          if {[string first / [get_full_name [$pin instance]]] < 0} {
+            dict set top $corner $pin $latency
+          }
+        }
+      }
+      return $top
+    }
+  }
+  return $result
+}
 if {[catch {read_sdc $sdc} message]} {
   fault "constraints not read: $message"
   finish
