@@ -71,7 +71,8 @@ planned does not exist yet.
        ``apb_pready`` by ``presetn``.
      - fixed
      - reset_core (``rst_n`` between clock edges while streaming), four-state
-       reset check (planned)
+       reset check (``make reset-check``, RTL of both levels and the routed
+       tile)
    * - DR-6
      - The top's ``clk`` flops (about 6,000 with tile-front registers and
        two-entry skids) exceed three ``clk`` chains of 1,600, since one of
@@ -81,10 +82,11 @@ planned does not exist yet.
        result buffers are credit-fed with two words, and the test clock mux
        puts the APB slave on ``clk`` in shift, so all four top chains shift
        on ``clk`` within 1,600 flops each.
-     - fixed, top chains not shift-simulated
+     - fixed
      - scan chain target check in the tile's floorplan check (tile only),
-       the top's stitched chains of 1,567 to 1,569 flops (layout run C5), scan
-       shift simulation of the 52 chains (not run on the routed top)
+       the top's stitched chains of 1,567 to 1,569 flops (layout run C11),
+       scan shift simulation of the 52 chains of the routed top and tiles
+       (``make cluster-scan``, run C11)
    * - DR-7
      - A tile outline set at 54% from the first synthesis ends at 56 to 59%
        once routed, because scan, clock tree, repair and hold buffers add 8
@@ -130,7 +132,7 @@ planned does not exist yet.
      - Every clock gate's enable includes its unit's reset.
      - fixed
      - tile run reset (two-state simulation), four-state reset check
-       (planned)
+       (``make reset-check``)
    * - DR-12
      - If a set's credit returns at its last read, a new exponent LOAD can
        reach the exponent registers before the last block is aligned.
@@ -158,9 +160,8 @@ planned does not exist yet.
        reference and does not take from the budget. The port registers must
        stand within 30 ps of that mean.
      - the case does not hold under the budget reference
-     - timing check of the cluster's sign-off on the routed top of layout
-       run C5, which met setup in every mode (partial run, stopped before its
-       clock check)
+     - timing and clocks checks of the cluster's sign-off on the routed top
+       of layout run C5 (run ``cluster-full1``) and of run C11
    * - DR-15
      - A second STEP on one set followed by a LOAD to that set: with one
        credit per set the LOAD is let through when the first STEP returns
@@ -188,5 +189,7 @@ planned does not exist yet.
      - A capture hold check of the project's own (``test_mode`` = 1,
        ``scan_en`` = 0, both corners, without the crossing exceptions) is to
        run after the clock tree, and what it reports is to be repaired.
-     - open, not built
-     - capture hold check after the clock tree (planned)
+     - fixed
+     - capture hold check (``make capture-hold``) on the routed top of run
+       C11: worst hold +8.6 ps at FF over the whole capture mode, +29.4 ps on
+       the 62 crossing endpoints

@@ -290,8 +290,8 @@ counts of the broadcast channel are those of the routed top's track grid
    * - Broadcast channel, east of column 1's register
      - 11.88 µm
      - 248 + 186 = 434
-     - about 500 broadcast (run C5)
-     - 115%
+     - 516 nets on M2, M4 and M6 at x = 300 µm (run C11)
+     - no overflow (run C11)
    * - North margin by the V-strip, one pair path per tile
      - 45.36 µm
      - 945 + 708 = 1,653
@@ -307,13 +307,16 @@ The broadcast carries the 256-bit line, the header flag, a valid per tile and
 the shared mode, reset and BIST element wires, about 270 wires for each
 column. From the H-strip it runs west in the broadcast channel to the column
 registers of columns 0 and 1, which stand in that channel above their
-columns. Each column register has its own feed from the port register, so
-east of column 1's register the feeds of columns 0 and 1 run side by side.
-That stretch carries about 500 wires in the routed top of run C5, more than
-the channel's M4 and M6 hold, and it is where the top's routing overflows. The
-north-row tiles T6 and T7 send their credit, status and BIST wires up over
-their own tile to the north margin, so that the channel carries the broadcast
-only.
+columns. One buffered line a bit feeds the three column registers, east to
+west. In run C5 the stretch east of column 1's register carried about 560
+nets, more than the channel's M4 and M6 hold: besides the broadcast, result
+words of column 1 ran east in the channel and up the V-strip, round the north
+tile. With the words' own spans (below) the routed top of run C11 has no
+overflow there, although about 160 result nets still take that way: 516 nets
+cross the channel at x = 300 µm on M2 (219), M4 (176) and M6 (121), 103 of
+them landed words and 59 of T7's own word. The north-row tiles T6 and T7 send
+their credit, status and BIST wires up over their own tile to the north
+margin.
 
 From each column register the broadcast runs down its column on M7 to the
 south pins of the middle-row tile (in the channel below it) and of the
@@ -322,12 +325,33 @@ channel itself.
 
 Every tile sends 139 result wires (128 data, tag, last and valid out,
 ``res_credit`` in). They rise on M7 over the tiles of their column to the
-column head, 417 wires in columns 0 and 1. A tile is 2,490 M7 tracks wide, and
-the heaviest column, over T6, carries about 500 top wires of M7 (20%) beside
-the M7 power straps. A word from T0 or T1 climbs two tile rows to its head,
-which one cycle does not hold after the tile's own output delay. The landing
-registers of T0 and T1 therefore stand in the channel above the tile, each
-above the result pin that it takes, and the climb takes two cycles.
+column head, 417 wires in columns 0 and 1. A tile is 2,490 M7 tracks wide, but
+one word fills the M7 tracks in the 10 µm span of the result pins once the
+power straps are counted, so each word of columns 0 and 1 climbs in a span of
+its own, its bits in pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Span over the tiles (from the tile's west edge)
+     - Landing registers
+   * - South tile (T0, T1)
+     - 2 to 26 µm, west of the operand pins
+     - south margin, beside the tile's pins
+   * - Middle tile (T3, T4)
+     - 90 to 114 µm, east of the result pins
+     - channel between the south and middle rows
+   * - North tile (T6, T7)
+     - above its result pins (63 to 86 µm)
+     - north margin
+
+A word's landing registers and its two-word buffer in the column head stand
+in its span, so that no wire over a tile takes a sideways step. The steps
+between a tile's pins and its span are taken in the margin or channel beside
+the pins. A word from the south tile would climb two tile rows in the cycle
+after the tile's own output delay, so its landing registers stand beside its
+pins and the landed word climbs in a cycle of its own.
 
 The column heads of columns 0 and 1 stand in the north margin and send their
 words east to the V-strip. If every tile's two-word buffer sent its own

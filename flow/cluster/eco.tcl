@@ -7,9 +7,11 @@ foreach {layer resistance} $layer_resistance {
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
-# hold on extracted wires, at the ends that miss alone
+# slew and load on extracted wires, the mode and test nets included, setup, then hold at the ends that miss alone
 remove_fillers
 global_route -start_incremental
+cluster_repair_constant_nets $repair_corners -slew_margin $route_slew_margin
+repair_timing -setup
 if {![flow_hook eco_hold]} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
