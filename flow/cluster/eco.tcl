@@ -10,6 +10,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 # slew and load on extracted wires, the mode and test nets included, setup, then hold at the ends that miss alone
 remove_fillers
 global_route -start_incremental
+# a fanout limit for this round's repair alone splits the scan enable's branch of 276 pins in column 2's head,
+# which one BUFx24 drove at 0.42 ns of slew on extracted wires after repair on the estimates had left it
+set_max_fanout 64 [current_design]
 cluster_repair_constant_nets $repair_corners -slew_margin $route_slew_margin
 repair_timing -setup
 if {![flow_hook eco_hold]} {
