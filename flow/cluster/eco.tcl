@@ -10,10 +10,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 # slew and load on extracted wires, the mode and test nets included, setup, then hold at the ends that miss alone
 remove_fillers
 global_route -start_incremental
-# a fanout limit for this round's repair alone splits the scan enable's branch of 276 pins in column 2's head,
-# which one BUFx24 drove at 0.42 ns of slew on extracted wires after repair on the estimates had left it
-set_max_fanout 64 [current_design]
-cluster_repair_constant_nets $repair_corners -slew_margin $route_slew_margin
+
+# sign-off read up to 27% more slew than this extraction on long wires over the tiles (0.365 ns where the round's
+# repair had left 0.288 ns), so the round keeps 30% of the limit in hand
+cluster_repair_constant_nets $repair_corners -slew_margin 30
 repair_timing -setup
 if {![flow_hook eco_hold]} {
   repair_timing -hold -hold_margin $eco_hold_margin

@@ -521,6 +521,30 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 pdngen
 
+# the rails' stacks to m7 get eight v6 cuts 34 nm apart under each strap, where the deck wants 45 nm; the cuts are
+# thinned out in place, with the pads kept, because a wider cut pitch for the whole stack also changed its lower
+# vias and the top then no longer routed clean (run C16)
+foreach via [[flow_block] getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[[$params getCutLayer] getName] ne $thinned_cut_layer || [$params getNumCutCols] < 2} continue
+  set cuts [$params getNumCutCols]
+  set size [$params getXCutSize]
+  set spacing [$params getXCutSpacing]
+  set least [flow_dbu $thinned_cut_spacing]
+  if {$spacing >= $least} continue
+  set span [expr {$cuts * $size + ($cuts - 1) * $spacing}]
+  set fit [expr {($span + $least) / ($size + $least)}]
+  set wider [expr {($span - $fit * $size) / ($fit - 1)}]
+  set extra [expr {($span - $fit * $size - ($fit - 1) * $wider) / 2}]
+  $params setNumCutCols $fit
+  $params setXCutSpacing $wider
+  $params setXBottomEnclosure [expr {[$params getXBottomEnclosure] + $extra}]
+  $params setXTopEnclosure [expr {[$params getXTopEnclosure] + $extra}]
+  $via setViaParams $params
+  puts "via [$via getName]: $cuts cuts $spacing apart, now $fit cuts $wider apart"
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # bump sites: where a supply's m8 and m9 straps cross, read back from the grid as built

@@ -42,8 +42,10 @@ proc cluster_open {stage tree_built corners} {
 
 # the mode and test nets are constant in every mode, so the timer gives them no transition and repair passes over
 # them; their slew and load are repaired with the case analysis lifted in every mode, then the constraints are
-# read again
+# read again. A fanout limit for the repair alone splits the scan enable's wide branches: one BUFx24 drove 276 pins
+# of column 2's head at 0.42 ns of slew on extracted wires after repair on the estimates had left it
 proc cluster_repair_constant_nets {corners args} {
+  set_max_fanout $::repair_max_fanout [current_design]
   foreach {mode file} $::design_modes {
     set_mode $mode
     flow_free_case_ports

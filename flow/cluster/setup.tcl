@@ -72,6 +72,10 @@ set strap_m7 {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
 set mesh_pitch 45.0
 set mesh_width 1.6
 set cut_pitch_m6_m7 0.078
+
+# v6 cuts of the rails' stacks, which broke the spacing of 45 nm 52,868 times in the sign-off run cluster-full2
+set thinned_cut_layer V6
+set thinned_cut_spacing 0.046
 set cut_pitch_m8_m9 0.114
 
 # routing: signals up to m7, which alone crosses the tiles; m8 and m9 carry power only
@@ -108,6 +112,7 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx
 set clock_buffer_distance 120
 set hold_margin 10
 set repair_corners {SS FF}
+set repair_max_fanout 64
 
 # routing stage; m8 and m9 get the extraction rules' resistance, which the platform leaves out. Global routing
 # keeps back a tenth of m4 to m7 only: with a quarter kept back the broadcast channel stayed a few gcells over
