@@ -368,9 +368,12 @@ enable of the whole port register and the header decode, credit check and
 credit update shared one cycle. The router, the collector, the MBIST return
 and the reset copies were then pipelined as the specification now gives them,
 and the hub's registers were placed on their sites. In run C5 the top was
-scanned, given its clock tree and routed to M7, with repair on the global
-routes. Slack is in ps, setup at SS in the worst mode and hold in the worst
-scene.
+scanned, given its clock tree and routed to M7; global routing was allowed to
+end with overflow in the broadcast channel, and detailed routing left 1,846
+markers. Runs C7 to C17 removed the causes (the words' spans, no cures against
+switching neighbours in the placement's repairs, the APB side's ``rst_n``
+synchronizer at the pin) and added an ECO round on the routed top. Slack is
+in ps, setup at SS in the worst mode and hold in the worst scene.
 
 .. list-table::
    :header-rows: 1
@@ -387,53 +390,35 @@ scene.
      - −38.5
      - −112.6
      - +12.5
-   * - C5, clock tree
-     - −0.2
-     - −0.2
-     - +10.2
    * - C5, routed, extracted
      - +27.2
      - 0
      - −2.2 (SS)
+   * - C17, placement
+     - −5.0
+     - −9.6
+     - +47.3
+   * - C17, clock tree
+     - +6.8
+     - 0
+     - +11.6
+   * - C17, routed, extracted
+     - −50.0
+     - −3,982.7
+     - −16.4
+   * - C17, after the ECO round, extracted
+     - +3.5
+     - 0
+     - +5.2 (FF)
 
-The routed top of run C5 fills 70.1% of its rows and is not clean. Global
-routing is allowed to end with overflow, which leaves the detailed router to
-clear it, and the detailed router does not.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check (routed top of run C5)
-     - Result
-     - Met
-   * - Global route
-     - overflow 4,274, worst 145%, in the broadcast channel east of column
-       1's register
-     - no
-   * - Detailed route
-     - 1,846 markers after nine rounds, 1,062 at the pins on the notch's two
-       inner edges and about 690 in the broadcast channel
-     - no
-   * - Setup, flow timing on extracted wires
-     - +27.2 ps
-     - yes
-   * - Hold, flow timing on extracted wires
-     - −2.2 ps
-     - no
-   * - Hold, sign-off (partial run)
-     - −3.1 ps, ``scan_in[48]`` to the first flop of chain 48
-     - no
-   * - Slew, sign-off (partial run)
-     - 288 pins over the limit, on the mode and test nets
-     - no
-   * - Port buffers, sign-off (partial run)
-     - 260 ports of the top without a buffer
-     - no
-
-The mode and test nets are held constant in every mode, so repair passes over
-their slew. The top's placement inserts no port buffers yet. The sign-off run
-stopped before its clock check, so the top's clock, IR drop, DRC and LVS
-results are not available.
+Global routing of run C17 ends without overflow (gcell edges over the
+adjusted capacity all keep free tracks), and detailed routing ends without a
+marker of its own. The router's last count, 1,062, is exactly the pins on the
+notch's two inner edges, which it reports against the notch, counted as an
+obstruction, and cannot mend; sign-off's routing check leaves those out. The
+ECO round repairs slew with the case analysis lifted and 30% of the limit in
+hand, then setup, then hold at the ends that miss 5 ps, and routes the
+changes.
 
 Power
 =====

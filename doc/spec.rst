@@ -38,8 +38,10 @@ Design levels
 
 M8 and M9 carry power only. The tile has a parameter ``COLS`` (array columns,
 default 4, accepted range 3 to 5) taken from the package ``tct_pkg``. The
-cluster instantiates its tiles without overriding it. The RTL is not yet
-frozen.
+cluster instantiates its tiles without overriding it. The RTL is frozen at
+commit ecf9401: the first full pass of both levels to GDS and sign-off (tile
+run T5, top runs C11 to C16) called for no change to it, and a later change
+needs a failing test or report as its reason.
 
 A tile contains the following units.
 
