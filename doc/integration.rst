@@ -52,14 +52,14 @@ the PDK, so their cells are empty in the GDS and their Liberty is a
 typical-only model at 0.70 V and 25 C. Every figure on a macro path is
 therefore an estimate.
 
-The routed top of run C5 is not clean. Its global route left an overflow of
-4,274 and its detailed route 1,846 markers, as the floorplan gives them, so no
-cluster view is delivered from it.
+The routed top of run C17 has no routing marker of its own and is merged
+with the tiles' GDS. No abstract or timing view of the cluster is written
+yet.
 
 Pins
 ====
 
-The pin positions below are those of the routed top of run C5, in µm from
+The pin positions below are those of the routed top of run C17, in µm from
 the south-west corner of the box (531.792 × 571.32 µm). The notch's inner
 corner stands at (354.672, 381.24) µm. Supply pins are the M9 straps of the
 mesh.
@@ -231,10 +231,10 @@ The cluster has 52 scan chains, ``scan_in[n]`` to ``scan_out[n]``.
      - at most 1,600 flops
    * - 48 to 50
      - the top
-     - 1,569 flops each (run C5)
+     - 1,569 flops each (run C17)
    * - 51
      - the top
-     - 1,567 flops (run C5)
+     - 1,567 flops (run C17)
 
 Every chain shifts on ``clk`` at 200 MHz (5 ns). During shift,
 ``test_mode`` = 1, ``scan_en`` = 1 and ``mbist_mode`` = 0 are held, and
@@ -244,16 +244,16 @@ enable, so ``pclk`` may stop. ``scan_in`` is sampled and ``scan_out`` launched
 on the rising edge of ``clk`` with 2.75 ns of the 5 ns period outside the
 cluster. The reset synchronizer flops have an asynchronous clear and are not
 on any chain. Capture (``test_mode`` = 1, ``scan_en`` = 0) is not timed at
-speed, and the check of its hold after the clock tree is planned. The tile's
-chain lengths are given in the floorplan.
+speed; its hold is checked by ``make capture-hold`` without the crossing
+exceptions, and the routed top of run C17 meets it by 0.6 ps at FF. The
+tile's chain lengths are given in the floorplan.
 
 The top's four chains are stitched by the placed order and stay within the
 1,600 flops of the specification. No chain of the top starts or ends on a
 register of the APB slave, because the slave's port paths would then cross
-clocks. The shift simulation of the 52 chains has not been run on the routed
-top. The partial sign-off run of the routed top (run C5) reads a hold slack
-of −3.1 ps from ``scan_in[48]`` to the first flop of chain 48, so that input
-does not meet hold yet.
+clocks. The shift simulation of the 52 chains (``make cluster-scan``) passes
+on the routed netlists of run C17 and the tile, and every scan input meets
+hold at both corners.
 
 Power
 =====

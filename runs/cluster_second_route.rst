@@ -90,3 +90,56 @@ that mean, which leaves about 45 ps to the synchronizers beside the pin.
 The hold misses go to an ECO round on the routed database
 (``flow/cluster/eco.tcl``), which repairs only the ends that miss a 5 ps
 margin, since a repair of every end took thousands of buffers.
+
+Sign-off of run C11 and the ECO rounds
+--------------------------------------
+
+The whole sign-off run ``cluster-full2`` on run C11, before its ECO round,
+passed every check but these::
+
+    electrical  slew/func/SS: 279 pins over; worst u_collector.g_column[2].u_head.pair[177]/SE 0.4227 ns (at most 0.32)
+    drc         rule/V6.S.1-2-3: 52868 of 'Min. spacing between V6 : 45nm' at (252.43, 536.76) in tct_cluster
+    levels      tct_tile: no run of its own has judged this GDS
+
+Routing, LVS, crossings, slack (setup and hold in every mode and corner),
+clocks, IR drop and mutants passed, so their pending rows were dropped. The
+tile's GDS had been written again after its sign-off run T5, so the tile was
+signed off again on the GDS that the top merges (run T6, PASS).
+
+The slew misses were on one scan enable branch of 276 pins in column 2's
+head, driven by one BUFx24, and on long wires over the tiles. The ECO rounds,
+each judged by sign-off's slack, clocks and electrical checks on a copy of
+the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO round
+     - Flow timing after it
+     - Sign-off
+   * - C12
+     - hold at the ends that miss 5 ps
+     - +13.9, hold +5.6
+     - slew 279 pins over, as before
+   * - C13
+     - slew with the case analysis lifted, setup, fanout limit of 64
+     - +1.3, hold +8.7
+     - slew 16 pins over, worst 0.365 ns on long wires over the tiles
+   * - C14
+     - slew with 30% of the limit in hand
+     - +1.4, hold +8.8
+     - slew 262 pins over: the scan enable branch was left whole again
+   * - C15
+     - fanout limit of 64 in every repair of the constant nets, from the
+       tree on
+     - +5.6, hold +5.9
+     - electrical and slack pass
+
+The V6 markers lie in the via stacks from the rails to the M7 straps, eight
+cuts 34 nm apart under each 0.544 µm strap. A wider cut pitch for the whole
+stack (run C16) also changed its lower vias; the placement changed with them
+(−27.0 ps placed against −5.0 ps) and detailed routing stopped converging at
+639 markers, most of them two long M7 shorts over T1. The floorplan now thins
+out the V6 cuts alone, six 60 nm apart under the same pads, which left the
+placement and the tree of run C15 as they were (run C17).

@@ -141,3 +141,102 @@ their report.json.
      - 589 markers, 117 LVS shorts
      - 70.1%
      - :doc:`cluster_first_route`
+   * - C7
+     - 826a355
+     - cluster
+     - global route, stopped on overflow
+     - +7.9 (tree)
+     - 0
+     - +10.0
+     - worst 149%
+     - not routed
+     - 69.7%
+     - :doc:`cluster_second_route`
+   * - C9
+     - 6a62173
+     - cluster
+     - global route, stopped on overflow
+     - +7.8 (tree)
+     - 0
+     - +10.6
+     - worst 146%
+     - not routed
+     - 69.9%
+     - :doc:`cluster_second_route`
+   * - C10
+     - e441402
+     - cluster
+     - detailed route, stopped
+     - +2.7 (tree)
+     - 0
+     - +11.6
+     - 0, then 4,178 after hold repair
+     - stopped
+     - 69.9%
+     - :doc:`cluster_second_route`
+   * - C11
+     - ed7f02b
+     - cluster
+     - GDS
+     - +5.2
+     - 0
+     - −13.0 (shift, FF)
+     - 0
+     - 0 (1,062 against the notch)
+     - 69.9%
+     - :doc:`cluster_second_route`
+   * - C11 sign-off
+     - 52ffcce (layout ed7f02b)
+     - cluster
+     - whole sign-off run ``cluster-full2`` on C11 before its ECO round
+     - met in every mode
+     - 0
+     - met in every mode
+     - 0
+     - routing clean; DRC 52,868 V6 spacing markers in the grid's vias
+     - 69.9%
+     - :doc:`cluster_second_route`
+   * - C12 to C15
+     - 5e62aef to 5dbca9d
+     - cluster
+     - ECO rounds on the routed top, judged by sign-off's slack, clocks and electrical checks
+     - +1.3 to +5.6
+     - 0
+     - +5.6 to +8.8
+     - 0
+     - 0
+     - 69.9%
+     - :doc:`cluster_second_route`
+   * - C16
+     - (V6 cut pitch on the whole stack)
+     - cluster
+     - detailed route, stopped at 639 markers after 24 rounds
+     - +12.2 (tree)
+     - 0
+     - +12.0
+     - 0
+     - 639
+     - 69.9%
+     - :doc:`cluster_second_route`
+   * - T6
+     - 52ffcce (tile stages 853fab3)
+     - tile
+     - whole sign-off, PASS, on the tile's GDS as merged into the top
+     - +52.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 54.26%
+     - :doc:`tile_closing`
+   * - C17
+     - acd4267
+     - cluster
+     - GDS after the ECO round
+     - +3.5
+     - 0
+     - +5.2
+     - 0
+     - 0 (1,062 against the notch)
+     - 69.9%
+     - :doc:`cluster_second_route`
