@@ -246,6 +246,29 @@ module tct_cluster_tb;
     beats_seen = 0;
   end
 
+  // column round robin, checked while the port is slow enough that every buffer refills between turns
+  localparam int RESULT_COLUMNS = 3;
+  int slow_ready_interval = 12;
+  bit rotation_check;
+  longint rotation_beats;
+  longint column_turn[TILES];
+
+  task automatic start_rotation_check();
+    rotation_beats = 0;
+    for (int t = 0; t < tile_count; t++) column_turn[t] = -1;
+    rotation_check = 1;
+  endtask
+
+  initial rotation_check = 0;
+
+  function automatic void check_rotation(int t);
+    if (column_turn[t] >= 0)
+      for (int u = t % RESULT_COLUMNS; u < tile_count; u += RESULT_COLUMNS)
+        if (u != t && model.tiles[u].beats.size() != 0 && column_turn[u] < column_turn[t])
+          fail($sformatf("tile %0d served twice while tile %0d of its column waited", t, u));
+    column_turn[t] = rotation_beats++;
+  endfunction
+
   // control outputs known once reset has acted
   int core_settled;
   int apb_settled;
@@ -283,6 +306,7 @@ module tct_cluster_tb;
         else begin
           beat_t expected;
           expected = model.tiles[t].beats.pop_front();
+          if (rotation_check) check_rotation(t);
           if (beat_index[t] == 0) first_beat_cycle[t].push_back(cycle);
           if (res_tag !== expected.tag || res_last !== expected.last)
             fail($sformatf("tile %0d beat %0d: tag %h last %b, expected %h %b", t, beat_index[t], res_tag, res_last,
@@ -301,6 +325,7 @@ module tct_cluster_tb;
       0: res_ready <= 1'b1;
       1: res_ready <= ($urandom_range(99, 0) < ready_percent);
       2: res_ready <= 1'b0;
+      4: res_ready <= (cycle % slow_ready_interval == 0);
       default: res_ready <= ($urandom_range(15, 0) != 0);
     endcase
   end
@@ -356,6 +381,14 @@ module tct_cluster_tb;
   int apb_phase;
   int apb_waited;
   int apb_longest_wait;
+  int apb_select_cycles;
+  int apb_reply_cycles;
+  int apb_idle_cycles;
+  int apb_start_idle;
+  int apb_reply_idle;
+
+  // an access with the core out of reset keeps apb_psel high for the setup cycle and four access cycles
+  localparam int APB_ACCESS_CYCLES = 5;
 
   initial begin
     apb_abandon = 0;
@@ -363,12 +396,21 @@ module tct_cluster_tb;
     apb_phase = 0;
     apb_waited = 0;
     apb_longest_wait = 0;
+    apb_select_cycles = 0;
+    apb_reply_cycles = 0;
+    apb_idle_cycles = 100;
+    apb_start_idle = 100;
+    apb_reply_idle = 100;
   end
 
   always @(posedge pclk) begin
+    if (apb_psel) apb_select_cycles++;
+    else if (apb_idle_cycles < 100) apb_idle_cycles++;
     case (apb_phase)
       0: begin
         if (apb_pending && presetn) begin
+          apb_select_cycles = 0;
+          apb_start_idle = (apb_settled > 10) ? apb_idle_cycles : 0;
           apb_psel <= 1'b1;
           apb_penable <= 1'b0;
           apb_pwrite <= apb_request_write;
@@ -386,6 +428,9 @@ module tct_cluster_tb;
         if (apb_pready) begin
           if (apb_waited > apb_longest_wait) apb_longest_wait = apb_waited;
           apb_reply_done = 1;
+          apb_reply_cycles = apb_select_cycles;
+          apb_reply_idle = apb_start_idle;
+          apb_idle_cycles = 0;
           apb_reply_data = apb_prdata;
           apb_reply_error = apb_pslverr;
         end else if (apb_abandon || !presetn) begin
@@ -420,12 +465,21 @@ module tct_cluster_tb;
     done = apb_reply_done;
   endtask
 
+  // never shorter than the crossing, and exactly that long once the slave has been idle for two cycles and out
+  // of reset for ten
+  function automatic bit apb_length_expected();
+    if (apb_reply_cycles < APB_ACCESS_CYCLES) return 0;
+    return apb_reply_idle < 2 || apb_reply_cycles == APB_ACCESS_CYCLES;
+  endfunction
+
   task automatic apb_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] ignored;
     bit error;
     bit done;
     apb_access(1, address, data, ignored, error, done);
     if (done && error) fail($sformatf("apb write to %h ended with pslverr", address));
+    else if (done && !apb_length_expected())
+      fail($sformatf("apb write to %h took %0d pclk cycles", address, apb_reply_cycles));
   endtask
 
   task automatic apb_read(logic [11:0] address, output logic [31:0] data);
@@ -433,6 +487,8 @@ module tct_cluster_tb;
     bit done;
     apb_access(0, address, 0, data, error, done);
     if (done && error) fail($sformatf("apb read of %h ended with pslverr", address));
+    else if (done && !apb_length_expected())
+      fail($sformatf("apb read of %h took %0d pclk cycles", address, apb_reply_cycles));
   endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] care);
@@ -705,6 +761,8 @@ module tct_cluster_tb;
 
   // run: result port backpressure with stalls of one cycle and of thousands
   task automatic run_backpressure();
+    bit ready_pattern_done;
+    ready_pattern_done = 0;
     read_id();
     for (int t = 0; t < tile_count; t++) begin
       builder.load_set(8'(1 << t), 0, LAYOUT_K, 1, LAYOUT_O, 1, 1, 3);
@@ -725,12 +783,43 @@ module tct_cluster_tb;
         ready_percent = 30;
         repeat (4000) @(posedge clk);
         ready_mode = 3;
+        ready_pattern_done = 1;
       end
     join_none
     wait_idle(100000);
     check_errors();
     expect_quiet();
+
+    // two more drains through a slow port, first so that the column heads always choose among full buffers,
+    // then so that the last pair of each tile's first drain waits at the column head while its second starts
+    wait (ready_pattern_done);
+    ready_mode = 4;
+    start_rotation_check();
+    builder.drain(8'hff, 8'ha2);
+    builder.drain(8'hff, 8'ha3);
+    while (rotation_beats < 60) @(posedge clk);
+    rotation_check = 0;
+    ready_mode = 0;
+    while (!drain_boundary_near()) @(posedge clk);
+    ready_mode = 4;
+    while (!second_drain_started()) @(posedge clk);
+    ready_mode = 0;
+    wait_idle(20000);
+    check_errors();
+    expect_quiet();
   endtask
+
+  function automatic bit drain_boundary_near();
+    for (int t = 0; t < tile_count; t++)
+      if (model.tiles[t].beats.size() <= DRAIN_BEATS + 24) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit second_drain_started();
+    for (int t = 0; t < tile_count; t++)
+      if (model.tiles[t].beats.size() >= DRAIN_BEATS) return 0;
+    return 1;
+  endfunction
 
   // run: core reset alone in mid-traffic and mid-access
   task automatic run_reset_core();
