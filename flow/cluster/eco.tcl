@@ -12,8 +12,8 @@ remove_fillers
 global_route -start_incremental
 
 # sign-off read up to 27% more slew than this extraction on long wires over the tiles (0.365 ns where the round's
-# repair had left 0.288 ns), so the round keeps 30% of the limit in hand
-cluster_repair_constant_nets $repair_corners -slew_margin 30
+# repair had left 0.288 ns), and at 30% in hand six pins were still 3% over (run C17), so the round keeps 40%
+cluster_repair_constant_nets $repair_corners -slew_margin 40
 repair_timing -setup
 if {![flow_hook eco_hold]} {
   repair_timing -hold -hold_margin $eco_hold_margin
