@@ -498,7 +498,7 @@ pin_down top_reset [list [expr {[flow_microns [expr {[lindex $column_x 1] + $til
   [lmap entry [registers {^top_reset_stage}] {list [lindex $entry 0] $notch_x $merge_y}]
 
 # power grid: rails in the top's rows joined straight to m7 straps, which also cross the tiles' m6 straps, and
-# a mesh of m8 and m9 with each supply every mesh_pitch, the two supplies half a pitch apart
+# a mesh of m8 and m9 with each supply every mesh_pitch, the two supplies half a mesh pitch apart
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -547,7 +547,8 @@ foreach via [[flow_block] getVias] {
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# bump sites: where a supply's m8 and m9 straps cross, read back from the grid as built
+# bump sites: where a supply's m8 and m9 straps cross on the bump grid, read back from the grid as built; VDD's
+# grid starts at its first straps and VSS's half a bump pitch further on
 proc strap_boxes {net layer} {
   set boxes {}
   foreach swire [[[flow_block] findNet $net] getSWires] {
@@ -559,15 +560,22 @@ proc strap_boxes {net layer} {
   }
   return $boxes
 }
+proc on_bump_grid {value origin} {
+  set steps [expr {double($value - $origin) / [flow_dbu $::bump_pitch]}]
+  return [expr {abs($steps - round($steps)) < 0.01}]
+}
+set origin_x [tcl::mathfunc::min {*}[lmap box [strap_boxes VDD M9] {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]]
+set origin_y [tcl::mathfunc::min {*}[lmap box [strap_boxes VDD M8] {expr {([lindex $box 1] + [lindex $box 3]) / 2}}]]
 set bumps [open $build_dir/floorplan.bumps w]
-foreach net {VDD VSS} {
+foreach net {VDD VSS} shift [list 0 [expr {[flow_dbu $bump_pitch] / 2}]] {
   foreach row [strap_boxes $net M8] {
     lassign $row row_x0 row_y0 row_x1 row_y1
     foreach column [strap_boxes $net M9] {
       lassign $column column_x0 column_y0 column_x1 column_y1
       set x [expr {($column_x0 + $column_x1) / 2}]
       set y [expr {($row_y0 + $row_y1) / 2}]
-      if {$x > $row_x0 && $x < $row_x1 && $y > $column_y0 && $y < $column_y1} {
+      if {$x > $row_x0 && $x < $row_x1 && $y > $column_y0 && $y < $column_y1 &&
+          [on_bump_grid $x [expr {$origin_x + $shift}]] && [on_bump_grid $y [expr {$origin_y + $shift}]]} {
         puts $bumps "$net $top_supply_layer [flow_microns $x] [flow_microns $y]"
       }
     }

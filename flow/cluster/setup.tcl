@@ -69,8 +69,13 @@ set landing_span_middle {90.0 114.0}
 # power grid: rails in the top's rows, m7 straps over the tiles and strips, m8 and m9 mesh from the bumps
 set rail_width 0.018
 set strap_m7 {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
-set mesh_pitch 45.0
-set mesh_width 1.6
+set bump_pitch 45.0
+
+# with the tiles' own power counted (89.6 mW each, sign-off run cluster-full3) a mesh of 1.6 um straps at the bump
+# pitch dropped 7.1% on VDD and 7.4% on VSS. M8 and M9 straps may be 2 um wide at most, so each supply gets a
+# strap every 9 um, five to a bump pitch, and the bumps stay on their 45 um grid
+set mesh_pitch 9.0
+set mesh_width 2.0
 set cut_pitch_m6_m7 0.078
 
 # v6 cuts of the rails' stacks, which broke the spacing of 45 nm 52,868 times in the sign-off run cluster-full2
