@@ -5,7 +5,8 @@ Design review
 Each row is a fault shown by a worked case against the design plan before
 design work, with the fix that the specification now carries. DR-1 to DR-13
 come from the review of the first plan and DR-14 to DR-17 from a second
-review of the revised plan. Runs named here are runs of the cluster
+review of the revised plan. DR-18 was found by the cluster testbench during
+the first full pass. Runs named here are runs of the cluster
 testbench unless they are marked as tile runs. Every named testbench run
 passes at the latest functional sign-off of its level. A check marked
 planned does not exist yet.
@@ -84,9 +85,9 @@ planned does not exist yet.
        on ``clk`` within 1,600 flops each.
      - fixed
      - scan chain target check in the tile's floorplan check (tile only),
-       the top's stitched chains of 1,567 to 1,569 flops (layout run C11),
+       the top's stitched chains of 1,567 to 1,569 flops (layout run C19),
        scan shift simulation of the 52 chains of the routed top and tiles
-       (``make cluster-scan``, run C11)
+       (``make cluster-scan``, run C19)
    * - DR-7
      - A tile outline set at 54% from the first synthesis ends at 56 to 59%
        once routed, because scan, clock tree, repair and hold buffers add 8
@@ -161,7 +162,7 @@ planned does not exist yet.
        stand within 30 ps of that mean.
      - the case does not hold under the budget reference
      - timing and clocks checks of the cluster's sign-off on the routed top
-       of layout run C5 (run ``cluster-full1``) and of run C11
+       of layout run C5 (run ``cluster-full1``) and of runs C11 and C17
    * - DR-15
      - A second STEP on one set followed by a LOAD to that set: with one
        credit per set the LOAD is let through when the first STEP returns
@@ -191,5 +192,17 @@ planned does not exist yet.
        run after the clock tree, and what it reports is to be repaired.
      - fixed
      - capture hold check (``make capture-hold``) on the routed top of run
-       C11: worst hold +8.6 ps at FF over the whole capture mode, +29.4 ps on
+       C19: worst hold +7.0 ps at FF over the whole capture mode, +14.4 ps on
        the 62 crossing endpoints
+   * - DR-18
+     - The interface notes gave back-to-back APB accesses every 6 ``pclk``
+       cycles, but the slave waits for the previous acknowledge to fall: such
+       accesses start every 7 cycles, and the first after ``presetn`` rises
+       takes 7. Found by the cluster bench's access length check, added for
+       a surviving mutant of the acknowledge synchronizer.
+     - minor
+     - The interface notes now give the slave's timing; the RTL is frozen
+       and no requirement sets the access length.
+     - fixed (document)
+     - cluster bench, APB access length check in every run (at least 5
+       cycles, exactly 5 after two idle cycles)

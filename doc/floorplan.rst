@@ -410,8 +410,12 @@ in ps, setup at SS in the worst mode and hold in the worst scene.
      - +3.5
      - 0
      - +5.2 (FF)
+   * - C19 (9 µm mesh), after the ECO round, extracted
+     - +1.5
+     - 0
+     - +6.0 (FF)
 
-Global routing of run C17 ends without overflow (gcell edges over the
+Global routing of runs C17 and C19 ends without overflow (gcell edges over the
 adjusted capacity all keep free tracks), and detailed routing ends without a
 marker of its own. The router's last count, 1,062, is exactly the pins on the
 notch's two inner edges, which it reports against the notch, counted as an
@@ -426,10 +430,11 @@ Power
 The tile's grid is made of M1 and M2 rails along the rows, M5 straps (also
 over the macros, where they join the macros' M4 supply straps) and M6 straps,
 which are the tile's supply pins. The cluster adds M7 straps where they join
-the tile straps and over its own regions, and an M8 and M9 mesh of 1.6 µm
-straps with each supply every 45 µm and VSS half a pitch from VDD. The mesh
-of run C5 gives 260 bump sites (140 VDD and 120 VSS), where a supply's M8 and
-M9 straps cross.
+the tile straps and over its own regions, and an M8 and M9 mesh of 2 µm
+straps (the widest that the layers take) with each supply every 9 µm and VSS
+half a mesh pitch from VDD. The bump sites lie on a 45 µm grid for each
+supply, VSS half a bump pitch from VDD, where a supply's M8 and M9 straps
+cross: 276 sites (140 VDD and 136 VSS) in run C19.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +452,15 @@ The IR analysis takes 4 mW for each ``fakeram_256x64`` and 7 mW for each
 ``fakeram_256x128``. The static IR drop limit of 3% per rail is shared between
 the levels, since their drops add. The tile gets 1.0% and the cluster 2.0%,
 7 mV and 14 mV of each rail at the nominal 0.70 V. Each level's share is
-checked by the IR check of that level, which the tile passes in run T3.
+checked by the IR check of that level, which the tile passes in run T6
+(0.47%).
+
+The cluster's share is not met. With each tile counted at the 89.6 mW of its
+own sign-off run, 2.7 W/mm² over the L, the first mesh of 1.6 µm straps every
+45 µm dropped 7.07% on VDD and 7.36% on VSS (sign-off run ``cluster-full3``
+on run C17), and the mesh above 3.59% and 3.53% (run C19), against 2.0%. The
+rest lies in the M7 straps over the tiles and their vias to the tiles' M6
+straps, and in treating each bump as one source point at a strap crossing.
 
 Clock
 =====
@@ -459,7 +472,9 @@ insertion delay, as the tile's timing view reports it (251 to 297 ps at SS
 for the routed tile), so that registers on both sides of a tile boundary see
 the clock within 30 ps. The tree is built from ``BUFx8`` to ``BUFx24`` cells
 at steps of 120 µm. Its 20 levels reach the sinks in 465 to 755 ps at SS in
-run C5. With ``BUFx4`` to ``BUFx12`` at the default steps it took 29 levels,
+run C5. In run C17 the tiles' clock pins are reached at about 500 ps and the
+top's registers at about 858 ps, because the landing registers of the south
+tiles in the south margin are the farthest sinks from the root. With ``BUFx4`` to ``BUFx12`` at the default steps it took 29 levels,
 which left the reset ports' bound of one cycle no room.
 
 The tile's tree reaches its sinks in 256 to 270 ps with 13.6 ps of skew (run

@@ -52,14 +52,14 @@ the PDK, so their cells are empty in the GDS and their Liberty is a
 typical-only model at 0.70 V and 25 C. Every figure on a macro path is
 therefore an estimate.
 
-The routed top of run C17 has no routing marker of its own and is merged
+The routed top of run C19 has no routing marker of its own and is merged
 with the tiles' GDS. No abstract or timing view of the cluster is written
 yet.
 
 Pins
 ====
 
-The pin positions below are those of the routed top of run C17, in µm from
+The pin positions below are those of the routed top of run C19, in µm from
 the south-west corner of the box (531.792 × 571.32 µm). The notch's inner
 corner stands at (354.672, 381.24) µm. Supply pins are the M9 straps of the
 mesh.
@@ -231,10 +231,10 @@ The cluster has 52 scan chains, ``scan_in[n]`` to ``scan_out[n]``.
      - at most 1,600 flops
    * - 48 to 50
      - the top
-     - 1,569 flops each (run C17)
+     - 1,569 flops each (run C19)
    * - 51
      - the top
-     - 1,567 flops (run C17)
+     - 1,567 flops (run C19)
 
 Every chain shifts on ``clk`` at 200 MHz (5 ns). During shift,
 ``test_mode`` = 1, ``scan_en`` = 1 and ``mbist_mode`` = 0 are held, and
@@ -245,14 +245,14 @@ on the rising edge of ``clk`` with 2.75 ns of the 5 ns period outside the
 cluster. The reset synchronizer flops have an asynchronous clear and are not
 on any chain. Capture (``test_mode`` = 1, ``scan_en`` = 0) is not timed at
 speed; its hold is checked by ``make capture-hold`` without the crossing
-exceptions, and the routed top of run C17 meets it by 0.6 ps at FF. The
+exceptions, and the routed top of run C19 meets it by 7.0 ps at FF. The
 tile's chain lengths are given in the floorplan.
 
 The top's four chains are stitched by the placed order and stay within the
 1,600 flops of the specification. No chain of the top starts or ends on a
 register of the APB slave, because the slave's port paths would then cross
 clocks. The shift simulation of the 52 chains (``make cluster-scan``) passes
-on the routed netlists of run C17 and the tile, and every scan input meets
+on the routed netlists of run C19 and the tile, and every scan input meets
 hold at both corners.
 
 Power
@@ -273,10 +273,15 @@ The cluster has one supply, ``VDD`` and ``VSS``, with no power gating.
    * - Cluster
      - M9 (and M8) mesh
      - M7 straps over the tiles where they join the tile's M6 straps and over
-       the top's regions, M8 and M9 mesh for the die's bumps, VDD and VSS
-       each on a 45 µm grid offset by half a pitch
+       the top's regions, M8 and M9 mesh of 2 µm straps every 9 µm for each
+       supply, fed at the die's bumps, VDD and VSS each on a 45 µm grid
+       offset by half a pitch (the sites are listed in the sign-off
+       configuration of the cluster)
 
 The static IR drop limit of 3% per rail is shared, 1.0% to the tile and 2.0%
 to the cluster. The tile's power and the cluster's estimate are given in the
-floorplan. Cluster power at the workload's activity and the cluster's IR
-drop are not measured yet.
+floorplan. At the workload's activity the cluster draws about 739 mW,
+each tile counted at the 89.6 mW of its own sign-off run. The cluster's
+static drop is 3.59% on VDD and 3.53% on VSS with the bumps as single points
+at the strap crossings (run C19), over its share, so the die's bumps and the
+cluster's grid must be revisited together.

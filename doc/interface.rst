@@ -202,10 +202,13 @@ APB
 
 The slave follows the AMBA APB protocol with ``apb_pready`` and
 ``apb_pslverr``. Every access has wait states while it crosses to ``clk`` and
-back, and takes 5 ``pclk`` cycles with ``apb_psel`` high (the setup cycle
-and four access cycles), or 6 from the start of one access to the next when
-they follow back to back. While the core is in reset an access ends with
-``apb_pslverr`` after 3 cycles.
+back. An access that starts after the slave has been idle for two ``pclk``
+cycles or more takes 5 cycles with ``apb_psel`` high (the setup cycle and four
+access cycles). One that starts sooner also waits for the previous
+acknowledge to fall, so it takes 6 cycles after one idle cycle, and accesses
+that follow back to back start every 7 cycles. The first access after
+``presetn`` rises takes 7 cycles. While the core is in reset an access ends
+with ``apb_pslverr`` after 3 cycles.
 
 The register block decodes ``apb_paddr`` in full. An address with
 ``apb_paddr[1:0]`` not 0 counts as unmapped. A read or write of an unmapped

@@ -143,3 +143,50 @@ stack (run C16) also changed its lower vias; the placement changed with them
 639 markers, most of them two long M7 shorts over T1. The floorplan now thins
 out the V6 cuts alone, six 60 nm apart under the same pads, which left the
 placement and the tree of run C15 as they were (run C17).
+
+Sign-off of run C17 and the grid
+--------------------------------
+
+The whole run ``cluster-full3`` on run C17 passed every check that reported
+but two, and was stopped in its DRC check to make room for the next run::
+
+    electrical  slew/func/SS: 6 pins over; worst load_slew16991/A 0.33 ns (at most 0.32)
+    ir          drop/VDD: 7.0729 % (at most 2), 49.5 mV at g_tile[0].u_tile
+                drop/VSS: 7.3611 % (at most 2), 51.5 mV at g_tile[5].u_tile
+
+The IR drop had passed in ``cluster-full2`` (1.82% in ``cluster-full1``)
+only because the tiles counted with no power: sign-off takes a tile's power
+from its own run on the same GDS, and only run T6 judged the GDS that the top
+merges. With each tile at 89.6 mW the cluster draws 739 mW, 2.7 W/mm². M8
+and M9 take straps of 2 µm at most, so the mesh now gives each supply a
+2 µm strap every 9 µm instead of a 1.6 µm strap every 45 µm, and the bump
+sites stay on their 45 µm grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mesh
+     - VDD drop
+     - VSS drop
+     - Slew over the limit at SS
+   * - C17 (``cluster-full3``)
+     - 1.6 µm every 45 µm
+     - 7.07%
+     - 7.36%
+     - 6 pins, worst 0.33 ns
+   * - C19 (partial run)
+     - 2 µm every 9 µm
+     - 3.59%
+     - 3.53%
+     - 2 pins, worst 0.355 ns
+
+The mesh change moved the tree (−113.9 ps after it, against +6.8 ps in run
+C17, on the synchronized APB reset to the register block) and the route, and
+the ECO round brought setup to +1.5 ps and hold to +6.0 ps. The drop is still
+over the cluster's 2.0%: what is left lies in the M7 straps over the tiles
+and their vias into the tiles' M6 straps, and in each bump being taken as one
+point at a strap crossing. The remaining slew misses are wires over the tiles
+whose extracted slew the flow reads 30 to 40% lower than sign-off. The cause
+is not shown yet; one likely reading, not tested, is that the flow's
+extraction leaves out the tiles' metal under those wires.

@@ -240,3 +240,36 @@ their report.json.
      - 0 (1,062 against the notch)
      - 69.9%
      - :doc:`cluster_second_route`
+   * - C17 sign-off
+     - cd07b27 (layout acd4267)
+     - cluster
+     - whole sign-off run ``cluster-full3``, stopped in its DRC check
+     - met in every mode
+     - 0
+     - met in every mode
+     - 0
+     - routing and LVS pass; slew 6 pins over; IR 7.07% / 7.36%
+     - 69.9%
+     - :doc:`cluster_second_route`
+   * - C18
+     - 769fb8a
+     - cluster
+     - ECO round with 40% of the slew limit in hand, judged by a partial run
+     - +4.1
+     - 0
+     - +5.1
+     - 0
+     - slew 3 pins over
+     - 
+     - :doc:`cluster_second_route`
+   * - C19
+     - fe80446
+     - cluster
+     - GDS with the 9 µm mesh; partial run, then the whole run ``cluster-full4``
+     - +1.5
+     - 0
+     - +6.0
+     - 0
+     - slew 2 pins over; IR 3.59% / 3.53%
+     - 69.9%
+     - :doc:`cluster_second_route`
