@@ -186,7 +186,24 @@ C17, on the synchronized APB reset to the register block) and the route, and
 the ECO round brought setup to +1.5 ps and hold to +6.0 ps. The drop is still
 over the cluster's 2.0%: what is left lies in the M7 straps over the tiles
 and their vias into the tiles' M6 straps, and in each bump being taken as one
-point at a strap crossing. The remaining slew misses are wires over the tiles
-whose extracted slew the flow reads 30 to 40% lower than sign-off. The cause
-is not shown yet; one likely reading, not tested, is that the flow's
-extraction leaves out the tiles' metal under those wires.
+point at a strap crossing. A partial run with each bump taken instead as the
+nine crossings of its supply's straps within ±9 µm, about an 18 µm pad (a
+copy of the configuration, not committed), read 2.51% on VDD and 2.25% on
+VSS, so the bump model alone does not close the gap either. The remaining slew misses are wires over the tiles
+whose extracted slew the flow reads 30 to 40% lower than sign-off. At
+``g_tile[3].u_tile/op_data[223]`` the flow reads 258.5 ps on a net with
+52.6 fF of wire, most of it M7 over T3, where sign-off reads 355 ps; the ECO
+round's repair, which aims at 192 ps there, left the net as it was. The cause
+of the gap is not shown yet; one likely reading, not tested, is that the
+flow's extraction leaves out the tiles' metal under those wires.
+
+The whole run ``cluster-full4`` on run C19 (recorded in ``runs/signoff.csv``)
+ends::
+
+    SIGNOFF FAIL cluster (not signed off): 27 passed; failed: ir, electrical
+    PASS  drc          3 of 3 items passed (the deck ran on 627 of the die's 3132 windows)
+    PASS  levels       1 of 1 items passed
+    figures: setup_slack_ns=0.018188 hold_slack_ns=0.006975 power_mw=738.91 die_area_um2=3.0382e+05
+
+The thinned V6 cuts pass DRC, and the levels check passes on run T6. The two
+misses stand in ``signoff/pending``.

@@ -273,3 +273,14 @@ their report.json.
      - slew 2 pins over; IR 3.59% / 3.53%
      - 69.9%
      - :doc:`cluster_second_route`
+   * - C19 sign-off
+     - fe80446
+     - cluster
+     - whole sign-off run ``cluster-full4``, FAIL: 27 checks pass, slew and IR fail
+     - +18.2
+     - 0
+     - +7.0
+     - 0
+     - DRC, LVS and routing pass; slew 2 pins over; IR 3.59% / 3.53%
+     - 69.9%
+     - :doc:`cluster_second_route`

@@ -26,16 +26,16 @@ OCV and 30 ps of setup uncertainty; hold is also timed at FF with 8 ps.
 | tile sign-off | SIGNOFF PASS | **PASS**, all 28 checks | sign-off `tile` (T6) on the tile GDS that the top merges, 52ffcce |
 | core clock, tile | 1.0 GHz at SS | setup slack +52.8 ps in every mode | T6 |
 | hold, tile | ≥ 0 at SS and FF | +10.0 ps at FF in every mode | T6 |
-| cluster sign-off | SIGNOFF PASS | **not met**: slew (2 pins) and IR drop fail, see Status | sign-off `cluster-full4` on C19, fe80446 |
-| core clock, cluster | 1.0 GHz at SS | setup met in every mode and corner (sign-off slack check); flow +1.5 ps | C19 |
-| hold, cluster | ≥ 0 at SS and FF | met in every mode and corner; flow +6.0 ps at FF | C19 |
+| cluster sign-off | SIGNOFF PASS | **not met**: 27 checks pass, slew (2 pins) and IR drop fail, see Status | sign-off `cluster-full4` on C19, fe80446 |
+| core clock, cluster | 1.0 GHz at SS | setup slack +18.2 ps in every mode | cluster-full4 |
+| hold, cluster | ≥ 0 at SS and FF | +7.0 ps in every mode | cluster-full4 |
 | flat timing, both levels | met, every mode, SS and FF | setup +18.5 ps (SS), hold +7.0 ps (FF) | `make flat-timing`, C19 with T6 |
 | capture hold | ≥ 0, both corners | +7.0 ps at FF, crossing paths +14.4 ps | `make capture-hold`, C19 |
-| routing | no overflow, no marker | no overflow, no marker of the top's own | C17 and C19; routing and LVS pass in cluster-full3 |
+| routing | no overflow, no marker | no overflow, no marker of the top's own; routing check passes | C19, cluster-full4 |
 | tile utilization | 54% | 54.3% of the core (cells, taps and macros) | T6 |
 | channel widths | ≤ 12 µm | 9.936 to 11.88 µm | `make cluster-check`, C19 |
 | static IR drop, tile share | ≤ 1.0% | 0.47% | T6 |
-| static IR drop, cluster share | ≤ 2.0%, 3% with the tile | **3.59% (VDD), 3.53% (VSS)** with the tiles' own power (7.07% and 7.36% with the first mesh, C17) | C19, partial run |
+| static IR drop, cluster share | ≤ 2.0%, 3% with the tile | **3.59% (VDD), 3.53% (VSS)**; with the tile **4.06% and 3.98%** (`make ir-sum`) | cluster-full4, T6 |
 | step time at four columns | ≤ 9,000 cycles | 8,217 | bench workload run, T6 and cluster-full3 |
 | March C- on 80 macros | ≤ 12,000 cycles | 2,728 | cluster bench mbist run |
 | read address to array edge | ≤ 5 cycles | 5 | `make tile-targets` on the routed tile |
@@ -43,10 +43,10 @@ OCV and 30 ps of setup uncertainty; hold is also timed at FF with 8 ps.
 | scan chains | 6 a tile, 4 at the top, ≤ 1,600 flops | tile 6, longest 977; top 4, longest 1,569; all 52 shift (`make cluster-scan`) | C19, T6 |
 | SLVT share | ≤ 32% of cells | tile 0%, top 0% | `make tile-targets` |
 | macro input setup slack | ≥ 50 ps at SS, collars in | tile 358 ps | `make tile-targets` |
-| DRC, LVS | clean | tile clean; cluster LVS clean, DRC see Status | T6, cluster-full3 |
+| DRC, LVS | clean | tile clean; cluster clean (DRC on the deck's 627 windows of 3,132) | T6, cluster-full4 |
 | coverage | 90% lines and branches | tile 100% / 99.5%; cluster 98.8% / 97.2% | T6; cluster bench at 2e492df |
 | mutants | 85% and 70% caught | tile 93.3% / 95%; cluster 93.3% / 100% (all / control) | T6; cluster bench at 2e492df |
-| cells | tile about 27,000, top about 12,000 | tile 25,060 synthesized, top 15,103 | T6, cluster-full3 |
+| cells | tile about 27,000, top about 12,000 | tile 25,060 synthesized, top 15,103 | T6, cluster-full4 |
 
 ## Building and checking
 
@@ -79,19 +79,19 @@ The tile is signed off: its whole sign-off run (T6) ends SIGNOFF PASS on the GDS
 own checks (`make tile-scan tile-march tile-targets reset-check`) pass.
 
 The cluster reaches GDS with no global-route overflow and no routing marker of its own (run C19, after one ECO
-round on the routed database). The whole sign-off run `cluster-full3` on run C17 passed placement, equivalence,
-crossings, bench, coverage, mutants, gate-level simulation, slack in every mode and corner, clocks, routing, LVS
-and power, and failed two checks; it was stopped in its DRC check. The run on C19 is `cluster-full4`. Open:
+round on the routed database). Its whole sign-off run `cluster-full4` passes 27 checks, DRC, LVS, levels,
+slack, clocks, crossings, coverage and mutants among them, and fails two (excerpt in
+`runs/excerpts/cluster_signoff.txt`):
 
-- electrical: 2 pins over the slew limit at SS (worst 0.355 ns against 0.32 ns, run C19), on long M7 wires over
-  the tiles, where sign-off reads 30 to 40% more slew than the flow's extraction.
-- IR drop: 3.59% on VDD and 3.53% on VSS against the cluster's 2.0% (run C19), with each tile at the 89.6 mW of
-  its own sign-off run. The first mesh of 1.6 µm straps every 45 µm dropped 7.07% and 7.36% (C17); the mesh
-  now has 2 µm straps every 9 µm, the widest the layers take. The M7 straps over the tiles, their vias and the
-  bump model are left to look at.
+- electrical: 2 pins over the slew limit at SS (worst 0.355 ns against 0.32 ns), on long M7 wires over the tiles,
+  where sign-off reads 30 to 40% more slew than the flow's extraction.
+- IR drop: 3.59% on VDD and 3.53% on VSS against the cluster's 2.0%, with each tile at the 89.6 mW of its own
+  sign-off run. The first mesh of 1.6 µm straps every 45 µm dropped 7.07% and 7.36% (run C17, sign-off run
+  `cluster-full3`); the mesh now has 2 µm straps every 9 µm, the widest the layers take. The M7 straps over the
+  tiles, their vias and the bump model are left to look at.
 
 `make flat-timing`, `make capture-hold`, `make cluster-scan` and `make cluster-march` pass on run C19, each
-with its self-test failing on a bad input. `make ir-sum` fails, since the cluster's drop is over its share.
+with its self-test failing on a bad input. `make ir-sum` fails: the levels' drops add to 4.06% on VDD and 3.98% on VSS against 3%.
 Every open item stands in `signoff/pending` with its figure.
 
 Mutants that survive the benches:
