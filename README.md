@@ -44,8 +44,8 @@ OCV and 30 ps of setup uncertainty; hold is also timed at FF with 8 ps.
 | SLVT share | ≤ 32% of cells | tile 0%, top 0% | `make tile-targets` |
 | macro input setup slack | ≥ 50 ps at SS, collars in | tile 358 ps | `make tile-targets` |
 | DRC, LVS | clean | tile clean; cluster clean (DRC on the deck's 627 windows of 3,132) | T6, cluster-full4 |
-| coverage | 90% lines and branches | tile 100% / 99.5%; cluster 98.8% / 97.2% | T6; cluster bench at 2e492df |
-| mutants | 85% and 70% caught | tile 93.3% / 95%; cluster 93.3% / 100% (all / control) | T6; cluster bench at 2e492df |
+| coverage | 90% lines and branches | tile 100% / 99.5%; cluster 98.8% / 97.2% | T6; cluster-full4 |
+| mutants | 85% and 70% caught | tile 93.3% / 95%; cluster 93.3% / 100% (all / control) | T6; cluster-full4 |
 | cells | tile about 27,000, top about 12,000 | tile 25,060 synthesized, top 15,103 | T6, cluster-full4 |
 
 ## Building and checking
@@ -91,7 +91,8 @@ slack, clocks, crossings, coverage and mutants among them, and fails two (excerp
   tiles, their vias and the bump model are left to look at.
 
 `make flat-timing`, `make capture-hold`, `make cluster-scan` and `make cluster-march` pass on run C19, each
-with its self-test failing on a bad input. `make ir-sum` fails: the levels' drops add to 4.06% on VDD and 3.98% on VSS against 3%.
+with its self-test failing on a bad input. `make ir-sum` fails: the levels' drops add to 4.06% on VDD and 3.98%
+on VSS against 3%.
 Every open item stands in `signoff/pending` with its figure.
 
 Mutants that survive the benches:
