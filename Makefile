@@ -9,7 +9,7 @@ TILE := build/tile
 TILE_SDC := $(sort $(wildcard constraints/tile/*.sdc))
 TILE_SETTINGS := flow/tile/setup.tcl
 
-.PHONY: ci signoff flat-timing tile-function cluster-function cluster-early all tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-eco tile-final tile-picture tile-modes tile-check tile-check-selftest tile-stage-selftest \
+.PHONY: ci signoff flat-timing tile-function cluster-function tile-mutants cluster-mutants cluster-early all tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-eco tile-final tile-picture tile-modes tile-check tile-check-selftest tile-stage-selftest \
   tile-early clean-tile FORCE
 
 all: tile
@@ -164,16 +164,26 @@ tile-stage-selftest: $(TILE)/place.odb
 # landing checks, as CI runs them: the functional sign-off of each level runs beside the flow
 SIGNOFF_OUT := build/signoff
 
-LANDING := tile-function cluster-function tile,tile-equiv,tile-equiv-selftest,tile-early,cluster-synth,cluster-equiv-synth,cluster-early,cluster
+LANDING := tile-function cluster-function tile-mutants cluster-mutants \
+  tile,tile-equiv,tile-equiv-selftest,tile-early,cluster-synth,cluster-equiv-synth,cluster-early,cluster
 
 ci:
 	tests/landing.sh $(LANDING)
 
 tile-function:
-	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/tile.function
+	signoff run signoff/tile.toml --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/tile.function
 
 cluster-function:
-	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/cluster.function
+	signoff run signoff/cluster.toml --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/cluster.function
+
+# the mutant check on one core: with more, the sign-off command can start a bench run's script while another of
+# its threads still holds that file open for writing, and the run stops with "Text file busy" (CI on b9407f7);
+# on one core it starts one program at a time
+tile-mutants:
+	signoff run signoff/tile.toml --only mutants -j 1 --out $(SIGNOFF_OUT)/tile.mutants
+
+cluster-mutants:
+	signoff run signoff/cluster.toml --only mutants -j 1 --out $(SIGNOFF_OUT)/cluster.mutants
 
 cluster-early: build/cluster/synth/tct_cluster.v
 	signoff run signoff/cluster.toml --early build/cluster/synth/tct_cluster.v

@@ -55,13 +55,15 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, and the 
 simulation and equivalence tools that `tools/README.rst` names with their versions. Everything that names those
 four tools stands in `tools/`.
 
-    make ci             # the landing checks, as CI runs them (about 15 minutes)
+    make ci             # the landing checks, as CI runs them (about 35 minutes)
     make tile-final     # the tile from RTL to GDS
     make cluster        # the top through placement, with the tile's views
     make cluster-final  # the top to GDS, with its ECO round, merged with the tile's GDS
     make signoff        # both levels to GDS, both whole sign-off runs and the project's own checks
 
-`make ci` runs the functional sign-off of both levels (bench, coverage, mutants), the tile through placement
+`make ci` runs the functional sign-off of both levels (bench, coverage, and mutants on one core: at more cores the
+sign-off command can start a bench run's script while another of its threads still holds the file open, and
+the run then stops with "Text file busy", as CI did once on commit b9407f7), the tile through placement
 with its floorplan, scan and stage checks, the equivalence of the placed tile and the synthesized top with the
 RTL, and the early sign-off of both levels. `make signoff` adds, after both sign-off runs, the project's own
 checks with their self-tests: scan shift through the 52 chains (`tile-scan`, `cluster-scan`), the march on the
