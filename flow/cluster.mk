@@ -25,7 +25,7 @@ TILE_VIEW_CORNERS := ss ff tt
 # $(call synth_cluster_run,TOP,SDC,OUT_DIR,TILE_LIB,RTL_FILES)
 synth_cluster_run ?= $(SYNTH_TOOL) tools/synth_cluster.tcl $(1) $(2) $(3) $(THREADS) $(4) $(5)
 
-.PHONY: cluster cluster-tile-snapshot cluster-views cluster-synth cluster-floorplan cluster-place cluster-clock cluster-route cluster-eco cluster-final \
+.PHONY: cluster cluster-tile-snapshot cluster-views cluster-synth cluster-floorplan cluster-place cluster-clock cluster-route cluster-eco cluster-spacing cluster-final \
   cluster-picture cluster-power-sources cluster-check cluster-check-selftest clean-cluster
 
 cluster: cluster-place cluster-check cluster-check-selftest
@@ -114,15 +114,39 @@ $(CLUSTER)/eco.odb: $(CLUSTER)/eco.stamp
 	$(call flow_stage,cluster,eco)
 	@cat $(CLUSTER)/eco.timing.rpt
 
-# top hand-off: final DEF and netlist, and the GDS merged with the cells' layouts and the tile's own GDS for
-# every instance
 # KLayout finds a relative LEF path from the DEF's folder, so the tile's abstract is named by its full path
 CLUSTER_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(TILE_VIEWS)/tct_tile.lef)
 
+# the ECO round's layout extracted as sign-off extracts it, couplings kept and each straight piece of wire one
+# resistor, by OpenROAD (flow/cluster/coupled.tcl says why)
+$(CLUSTER)/coupled.stamp: $(CLUSTER)/eco.odb FORCE
+	$(call content_stamp,$(CLUSTER)/eco.def $(CLUSTER_LEFS) $(PLATFORM)/setRC.tcl flow/cluster/coupled.tcl,)
+
+$(CLUSTER)/eco.coupled.spef: $(CLUSTER)/coupled.stamp
+	FLOW_COUPLED_LEFS="$(CLUSTER_LEFS)" FLOW_COUPLED_DEF=$(CLUSTER)/eco.def FLOW_COUPLED_RC=$(PLATFORM)/setRC.tcl \
+	  FLOW_COUPLED_RULES=$(PLATFORM)/rcx_patterns.rules FLOW_COUPLED_SPEF=$@.tmp \
+	  openroad -no_splash -exit -threads $(THREADS) flow/cluster/coupled.tcl > $(CLUSTER)/coupled.log 2>&1 \
+	  || { tail -5 $(CLUSTER)/coupled.log; exit 1; }
+	mv $@.tmp $@
+
+# nets near the slew limit on that extraction get free tracks beside them on M7 and are routed again
+cluster-spacing: $(CLUSTER)/spacing.odb
+
+$(CLUSTER)/spacing.stamp: $(CLUSTER)/eco.coupled.spef FORCE
+	$(call content_stamp,$(CLUSTER)/eco.odb $(CLUSTER)/eco.coupled.spef $(TILE_VIEWS)/tct_tile_ss.lib \
+	  $(TILE_VIEWS)/tct_tile_ff.lib $(FLOW_LIBRARY) $(CLUSTER_SETTINGS) flow/cluster/session.tcl flow/cluster/spacing.tcl \
+	  $(CLUSTER_SDC),)
+
+$(CLUSTER)/spacing.odb: $(CLUSTER)/spacing.stamp
+	$(call flow_stage,cluster,spacing)
+	@cat $(CLUSTER)/spacing.timing.rpt
+
+# top hand-off: final DEF and netlist, and the GDS merged with the cells' layouts and the tile's own GDS for
+# every instance
 cluster-final: $(CLUSTER)/final/tct_cluster.gds
 
-$(CLUSTER)/final/tct_cluster.def: $(CLUSTER)/eco.odb flow/cluster/final.tcl
+$(CLUSTER)/final/tct_cluster.def: $(CLUSTER)/spacing.odb flow/cluster/final.tcl
 	$(call flow_stage,cluster,final)
 
 $(CLUSTER)/final/tct_cluster.gds: $(CLUSTER)/final/tct_cluster.def $(TILE_GDS) flow/cluster/gds.py
@@ -137,9 +161,13 @@ $(CLUSTER)/final.png: $(CLUSTER)/final/tct_cluster.def flow/cluster/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_LEFS="$(CLUSTER_LEFS)" FLOW_PICTURE_DEF=$(CLUSTER)/final/tct_cluster.def \
 	  FLOW_PICTURE=$@ openroad -no_splash -exit -threads $(THREADS) flow/cluster/picture.tcl > $(CLUSTER)/picture.log 2>&1
 
-# sign-off's supply sources at the bump sites that the floorplan found
+# sign-off's supply sources at the bump sites that the floorplan found: each bump's pad is taken as round and
+# BUMP_PAD_UM across, and feeds the crossings of its supply's straps that it covers (doc/integration.rst)
+BUMP_PAD_UM := 16
+
 cluster-power-sources: $(CLUSTER)/floorplan.odb
-	python3 flow/cluster/power_sources.py $(CLUSTER)/floorplan.bumps signoff/cluster.toml
+	python3 flow/cluster/power_sources.py $(CLUSTER)/floorplan.bumps $(CLUSTER)/floorplan.def $(BUMP_PAD_UM) \
+	  signoff/cluster.toml
 
 # floorplan targets of the placed top
 cluster-check: $(CLUSTER)/place.odb

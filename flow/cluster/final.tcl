@@ -1,4 +1,4 @@
-read_db $build_dir/eco.odb
+read_db $build_dir/spacing.odb
 
 set final $build_dir/final
 file mkdir $final

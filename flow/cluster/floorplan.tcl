@@ -507,6 +507,71 @@ define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 {*}$strap_m7
+
+# straps over the tiles' centre lines: the regular m7 straps, ground first, give each supply's positions; a column
+# short of a supply within centre_strap_reach gets one, the pair set evenly about the line where both are short,
+# each kept the regular spacing from every other strap
+array set m7 $strap_m7
+set core_x0 [flow_microns [[[flow_block] getCoreArea] xMin]]
+set core_x1 [flow_microns [[[flow_block] getCoreArea] xMax]]
+set reach [expr {$m7(-width) + $m7(-spacing)}]
+set m7_straps {}
+for {set x [expr {$core_x0 + $m7(-offset)}]} {$x < $core_x1} {set x [expr {$x + $m7(-pitch)}]} {
+  lappend m7_straps [list VSS $x] [list VDD [expr {$x + $reach}]]
+}
+proc strap_clear {x straps reach} {
+  foreach strap $straps {
+    if {abs($x - [lindex $strap 1]) < $reach - 1e-6} { return 0 }
+  }
+  return 1
+}
+proc nearest_clear {x straps reach} {
+  set best {}
+  foreach strap $straps {
+    foreach side {-1 1} {
+      set candidate [expr {[lindex $strap 1] + $side * $reach}]
+      if {[strap_clear $candidate $straps $reach] && ($best eq {} || abs($candidate - $x) < abs($best - $x))} {
+        set best $candidate
+      }
+    }
+  }
+  if {[strap_clear $x $straps $reach]} { set best $x }
+  return $best
+}
+set tile_columns {}
+foreach inst [[flow_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set box [$inst getBBox]
+  set centre [flow_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {$centre ni $tile_columns} { lappend tile_columns $centre }
+}
+foreach centre [lsort -real $tile_columns] {
+  set short {}
+  foreach net {VDD VSS} {
+    set near [tcl::mathfunc::min {*}[lmap strap $m7_straps {
+      expr {[lindex $strap 0] eq $net ? abs([lindex $strap 1] - $centre) : 1e9}}]]
+    if {$near > $centre_strap_reach} { lappend short $net }
+  }
+  set added {}
+  if {[llength $short] == 2 && [strap_clear [expr {$centre - $reach / 2}] $m7_straps $reach] &&
+      [strap_clear [expr {$centre + $reach / 2}] $m7_straps $reach]} {
+    set added [list [list VSS [expr {$centre - $reach / 2}]] [list VDD [expr {$centre + $reach / 2}]]]
+  } else {
+    set taken $m7_straps
+    foreach net $short {
+      set x [nearest_clear $centre $taken $reach]
+      lappend taken [list $net $x]
+      lappend added [list $net $x]
+    }
+  }
+  foreach strap $added {
+    lassign $strap net x
+    puts "tile centre line [format %.3f $centre]: $net strap at [format %.3f $x]"
+    add_pdn_stripe -grid core -layer M7 -width $m7(-width) -pitch $m7(-pitch) -number_of_straps 1 -nets $net \
+      -offset [format %.3f [expr {$x - $core_x0}]]
+  }
+  lappend m7_straps {*}$added
+}
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set mesh_offset [expr {$mesh_pitch / 4}]
 foreach layer {M8 M9} {
@@ -548,7 +613,8 @@ foreach via [[flow_block] getVias] {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # bump sites: where a supply's m8 and m9 straps cross on the bump grid, read back from the grid as built; VDD's
-# grid starts at its first straps and VSS's half a bump pitch further on
+# grid starts at its first straps and VSS's half a bump pitch further on. The straps' pitch is rounded to the
+# database unit, so a site is written at its exact place on the 45 um grid, within a few nm of its crossing
 proc strap_boxes {net layer} {
   set boxes {}
   foreach swire [[[flow_block] findNet $net] getSWires] {
@@ -576,7 +642,10 @@ foreach net {VDD VSS} shift [list 0 [expr {[flow_dbu $bump_pitch] / 2}]] {
       set y [expr {($row_y0 + $row_y1) / 2}]
       if {$x > $row_x0 && $x < $row_x1 && $y > $column_y0 && $y < $column_y1 &&
           [on_bump_grid $x [expr {$origin_x + $shift}]] && [on_bump_grid $y [expr {$origin_y + $shift}]]} {
-        puts $bumps "$net $top_supply_layer [flow_microns $x] [flow_microns $y]"
+        set step [flow_dbu $bump_pitch]
+        set grid_x [expr {$origin_x + $shift + round(double($x - $origin_x - $shift) / $step) * $step}]
+        set grid_y [expr {$origin_y + $shift + round(double($y - $origin_y - $shift) / $step) * $step}]
+        puts $bumps "$net $top_supply_layer [flow_microns $grid_x] [flow_microns $grid_y]"
       }
     }
   }

@@ -72,10 +72,18 @@ set strap_m7 {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
 set bump_pitch 45.0
 
 # with the tiles' own power counted (89.6 mW each, sign-off run cluster-full3) a mesh of 1.6 um straps at the bump
-# pitch dropped 7.1% on VDD and 7.4% on VSS. M8 and M9 straps may be 2 um wide at most, so each supply gets a
-# strap every 9 um, five to a bump pitch, and the bumps stay on their 45 um grid
-set mesh_pitch 9.0
+# pitch dropped 7.1% on VDD and 7.4% on VSS, and 2 um straps every 9 um 3.59% and 3.53% (cluster-full4). M8 and M9
+# straps may be 2 um wide at most, 1 um apart; each supply gets one every seventh of a bump pitch (6.43 um), the
+# densest that keeps both supplies' bumps on their straps (a VSS bump lies half a bump pitch, three and a half
+# straps, from a VDD one), and the bumps stay on their 45 um grid
+set mesh_pitch [expr {$bump_pitch / 7}]
 set mesh_width 2.0
+
+# the top's analysis draws each tile's current at the middle of each of its m6 supply straps, that is on the
+# tile's vertical centre line: each supply gets an m7 strap there, unless a regular strap of it lies within
+# centre_strap_reach. On run C19's layout with one source point a bump, this took the drop from 3.59% to 2.78%
+# on VDD, and with the mesh above to 2.23% (grid experiments E2 and E3, runs/cluster_supply_and_slew.rst)
+set centre_strap_reach 0.7
 set cut_pitch_m6_m7 0.078
 
 # v6 cuts of the rails' stacks, which broke the spacing of 45 nm 52,868 times in the sign-off run cluster-full2
@@ -131,6 +139,12 @@ set route_hold_margin -1
 
 # the routed top's last hold misses on extracted wires, repaired to this margin
 set eco_hold_margin 5
+
+# nets within this share (%) of the slew limit on the coupled extraction get free tracks on the layer over the
+# tiles; the report reads this many of the worst pins in each scene
+set spacing_slew_margin 15
+set spacing_layer M7
+set spacing_report_count 400
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set fill_cells {}
 foreach vt $cell_vts {
