@@ -165,7 +165,7 @@ tile-stage-selftest: $(TILE)/place.odb
 SIGNOFF_OUT := build/signoff
 
 LANDING := tile-function cluster-function tile-mutants cluster-mutants \
-  tile,tile-equiv,tile-equiv-selftest,tile-early,cluster-synth,cluster-equiv-synth,cluster-early,cluster
+  cluster-power-sources-selftest,tile,tile-equiv,tile-equiv-selftest,tile-early,cluster-synth,cluster-equiv-synth,cluster-early,cluster
 
 ci:
 	tests/landing.sh $(LANDING)

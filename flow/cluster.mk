@@ -26,7 +26,7 @@ TILE_VIEW_CORNERS := ss ff tt
 synth_cluster_run ?= $(SYNTH_TOOL) tools/synth_cluster.tcl $(1) $(2) $(3) $(THREADS) $(4) $(5)
 
 .PHONY: cluster cluster-tile-snapshot cluster-views cluster-synth cluster-floorplan cluster-place cluster-clock cluster-route cluster-eco cluster-spacing cluster-final \
-  cluster-picture cluster-power-sources cluster-check cluster-check-selftest clean-cluster
+  cluster-picture cluster-power-sources cluster-power-sources-selftest cluster-check cluster-check-selftest clean-cluster
 
 cluster: cluster-place cluster-check cluster-check-selftest
 
@@ -168,6 +168,23 @@ BUMP_PAD_UM := 16
 cluster-power-sources: $(CLUSTER)/floorplan.odb
 	python3 flow/cluster/power_sources.py $(CLUSTER)/floorplan.bumps $(CLUSTER)/floorplan.def $(BUMP_PAD_UM) \
 	  signoff/cluster.toml
+
+# the generator on cases of its own: sites on crossings give the expected table, a site off its supply's row stops it
+POWER_CASES := tests/cases/power_sources
+
+cluster-power-sources-selftest:
+	@mkdir -p build/selftest
+	@cp $(POWER_CASES)/config.toml build/selftest/power_sources.toml
+	@python3 flow/cluster/power_sources.py $(POWER_CASES)/good.bumps $(POWER_CASES)/straps.def 16 \
+	  build/selftest/power_sources.toml > /dev/null
+	@diff -u $(POWER_CASES)/expected.toml build/selftest/power_sources.toml
+	@cp $(POWER_CASES)/config.toml build/selftest/power_sources.toml
+	@if python3 flow/cluster/power_sources.py $(POWER_CASES)/off_strap.bumps $(POWER_CASES)/straps.def 16 \
+	  build/selftest/power_sources.toml > /dev/null 2> build/selftest/power_sources.err; then \
+	  echo "off_strap: the generator found no fault"; exit 1; fi
+	@grep -q 'lies on 0 crossings' build/selftest/power_sources.err \
+	  || { echo "off_strap: the generator stopped for another reason"; tail -3 build/selftest/power_sources.err; exit 1; }
+	@echo "power sources: the good case gives the expected table, off_strap stops the generator"
 
 # floorplan targets of the placed top
 cluster-check: $(CLUSTER)/place.odb

@@ -63,7 +63,8 @@ four tools stands in `tools/`.
 
 `make ci` runs the functional sign-off of both levels (bench, coverage, and mutants on one core: at more cores the
 sign-off command can start a bench run's script while another of its threads still holds the file open, and
-the run then stops with "Text file busy", as CI did once on commit b9407f7), the tile through placement
+the run then stops with "Text file busy", as CI did once on commit b9407f7), the self-test of the bump sources'
+generator, the tile through placement
 with its floorplan, scan and stage checks, the equivalence of the placed tile and the synthesized top with the
 RTL, and the early sign-off of both levels. `make signoff` adds, after both sign-off runs, the project's own
 checks with their self-tests: scan shift through the 52 chains (`tile-scan`, `cluster-scan`), the march on the
