@@ -26,7 +26,7 @@ TILE_VIEW_CORNERS := ss ff tt
 synth_cluster_run ?= $(SYNTH_TOOL) tools/synth_cluster.tcl $(1) $(2) $(3) $(THREADS) $(4) $(5)
 
 .PHONY: cluster cluster-tile-snapshot cluster-views cluster-synth cluster-floorplan cluster-place cluster-clock cluster-route cluster-eco cluster-spacing cluster-final \
-  cluster-picture cluster-power-sources cluster-power-sources-selftest cluster-check cluster-check-selftest clean-cluster
+  cluster-handoff cluster-picture cluster-power-sources cluster-power-sources-selftest cluster-check cluster-check-selftest clean-cluster
 
 cluster: cluster-place cluster-check cluster-check-selftest
 
@@ -153,6 +153,35 @@ $(CLUSTER)/final/tct_cluster.gds: $(CLUSTER)/final/tct_cluster.def $(TILE_GDS) f
 	klayout -zz -rd def_file=$(CLUSTER)/final/tct_cluster.def -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(CLUSTER_LEFS)" -rd cells="$(TILE_CELL_GDS)" -rd tile_gds=$(TILE_GDS) -rd top=tct_cluster \
 	  -rd out=$@ -r flow/cluster/gds.py
+
+# the cluster's views for the die: its abstract and a timing view for each corner, each written in a session of its
+# own, the timing views on the final layout's extraction of sign-off's kind
+CLUSTER_HANDOFF := $(CLUSTER)/handoff
+CLUSTER_HANDOFF_CORNERS := ss ff tt
+
+cluster-handoff: $(CLUSTER_HANDOFF)/tct_cluster.lef
+
+$(CLUSTER)/final.coupled.stamp: $(CLUSTER)/spacing.odb FORCE
+	$(call content_stamp,$(CLUSTER)/spacing.def $(CLUSTER_LEFS) $(PLATFORM)/setRC.tcl flow/cluster/coupled.tcl,)
+
+$(CLUSTER)/spacing.coupled.spef: $(CLUSTER)/final.coupled.stamp
+	FLOW_COUPLED_LEFS="$(CLUSTER_LEFS)" FLOW_COUPLED_DEF=$(CLUSTER)/spacing.def FLOW_COUPLED_RC=$(PLATFORM)/setRC.tcl \
+	  FLOW_COUPLED_RULES=$(PLATFORM)/rcx_patterns.rules FLOW_COUPLED_SPEF=$@.tmp \
+	  openroad -no_splash -exit -threads $(THREADS) flow/cluster/coupled.tcl > $(CLUSTER)/final_coupled.log 2>&1 \
+	  || { tail -5 $(CLUSTER)/final_coupled.log; exit 1; }
+	mv $@.tmp $@
+
+$(CLUSTER_HANDOFF)/views.stamp: $(CLUSTER)/spacing.coupled.spef FORCE
+	$(call content_stamp,$(CLUSTER)/spacing.odb $(CLUSTER)/spacing.coupled.spef $(TILE_VIEWS)/tct_tile_ss.lib \
+	  $(TILE_VIEWS)/tct_tile_ff.lib $(TILE_VIEWS)/tct_tile_tt.lib $(FLOW_LIBRARY) $(CLUSTER_SETTINGS) \
+	  flow/cluster/session.tcl flow/cluster/views.tcl $(CLUSTER_SDC),$(CLUSTER_HANDOFF_CORNERS))
+
+$(CLUSTER_HANDOFF)/tct_cluster.lef: $(CLUSTER_HANDOFF)/views.stamp
+	@for view in lef $(CLUSTER_HANDOFF_CORNERS); do \
+	  FLOW_BLOCK=cluster FLOW_STAGE=views FLOW_BUILD=$(CLUSTER) FLOW_THREADS=$(THREADS) FLOW_VIEW=$$view \
+	    FLOW_VIEWS=$(CLUSTER_HANDOFF) $(call pnr_run,$(CLUSTER_HANDOFF)/views_$$view.log,flow/lib/run.tcl) > /dev/null \
+	    || { tail -5 $(CLUSTER_HANDOFF)/views_$$view.log; exit 1; }; \
+	done
 
 # a picture of the routed top, drawn by OpenROAD from the final DEF
 cluster-picture: $(CLUSTER)/final.png
