@@ -26,7 +26,7 @@ TILE_VIEW_CORNERS := ss ff tt
 synth_cluster_run ?= $(SYNTH_TOOL) tools/synth_cluster.tcl $(1) $(2) $(3) $(THREADS) $(4) $(5)
 
 .PHONY: cluster cluster-tile-snapshot cluster-views cluster-synth cluster-floorplan cluster-place cluster-clock cluster-route cluster-eco cluster-spacing cluster-final \
-  cluster-handoff cluster-picture cluster-power-sources cluster-power-sources-selftest cluster-check cluster-check-selftest clean-cluster
+  cluster-handoff cluster-handoff-selftest cluster-picture cluster-power-sources cluster-power-sources-selftest cluster-check cluster-check-selftest clean-cluster
 
 cluster: cluster-place cluster-check cluster-check-selftest
 
@@ -182,6 +182,21 @@ $(CLUSTER_HANDOFF)/tct_cluster.lef: $(CLUSTER_HANDOFF)/views.stamp
 	    FLOW_VIEWS=$(CLUSTER_HANDOFF) $(call pnr_run,$(CLUSTER_HANDOFF)/views_$$view.log,flow/lib/run.tcl) > /dev/null \
 	    || { tail -5 $(CLUSTER_HANDOFF)/views_$$view.log; exit 1; }; \
 	done
+
+# the abstract's checks on a bad input: floorplan figures whose notch starts 81 um lower, so that pins on the
+# notch's south edge lie in it
+HANDOFF_CASE := build/selftest/handoff
+
+cluster-handoff-selftest: $(CLUSTER)/spacing.odb
+	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
+	@ln -s $(abspath $(CLUSTER)/spacing.odb) $(HANDOFF_CASE)/spacing.odb
+	@ln -s $(abspath $(TILE_VIEWS)) $(HANDOFF_CASE)/tile
+	@sed 's/^notch_y_um .*/notch_y_um 300.0/' $(CLUSTER)/floorplan.figures > $(HANDOFF_CASE)/floorplan.figures
+	@if FLOW_BLOCK=cluster FLOW_STAGE=views FLOW_BUILD=$(HANDOFF_CASE) FLOW_THREADS=$(THREADS) FLOW_VIEW=lef \
+	  FLOW_VIEWS=$(HANDOFF_CASE)/views $(call pnr_run,$(HANDOFF_CASE)/views_lef.log,flow/lib/run.tcl) > /dev/null; then \
+	  echo "low notch: the abstract's checks found no fault"; exit 1; fi
+	@grep -m1 '^fault: .*reaches into the notch' $(HANDOFF_CASE)/views_lef.log \
+	  || { echo "low notch: the abstract stopped for another reason"; tail -3 $(HANDOFF_CASE)/views_lef.log; exit 1; }
 
 # a picture of the routed top, drawn by OpenROAD from the final DEF
 cluster-picture: $(CLUSTER)/final.png

@@ -23,10 +23,29 @@ if {$view eq "lef"} {
     expr {[$layer getType] eq "ROUTING" &&
           [$layer getRoutingLevel] > [[$tech findLayer $top_supply_layer] getRoutingLevel] ? [$layer getName] : [continue]}
   }]
+  # the abstract also closes the box's notch, which the die needs for the router stop: each obstruction of the
+  # whole box becomes the L's two rectangles, with the notch from the floorplan's figures
+  set figures [open $build_dir/floorplan.figures]
+  foreach line [split [read $figures] "\n"] {
+    if {[llength $line] == 2} { set figure([lindex $line 0]) [lindex $line 1] }
+  }
+  close $figures
+  foreach name {die_width_um die_height_um notch_x_um notch_y_um} {
+    if {![info exists figure($name)]} { error "cluster abstract: floorplan.figures has no $name" }
+  }
+  set whole 0
   foreach line $lines {
     if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} { set skipping [expr {$layer in $above}] }
     if {[regexp {^\s*END\s*$} $line]} { set skipping 0 }
-    if {!$skipping} { lappend kept $line }
+    if {$skipping} continue
+    if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] &&
+        $x0 == 0 && $y0 == 0 && abs($x1 - $figure(die_width_um)) < 1e-6 && abs($y1 - $figure(die_height_um)) < 1e-6} {
+      lappend kept "${indent}RECT 0 0 $figure(die_width_um) $figure(notch_y_um) ;"
+      lappend kept "${indent}RECT 0 $figure(notch_y_um) $figure(notch_x_um) $figure(die_height_um) ;"
+      incr whole
+      continue
+    }
+    lappend kept $line
   }
   set file [open $lef.tmp w]
   puts -nonewline $file [join $kept "\n"]
@@ -54,6 +73,14 @@ if {$view eq "lef"} {
   }
   foreach net {VDD VSS} {
     if {![regexp "PIN $net\\s" $text]} { lappend faults "supply $net has no pin" }
+  }
+  if {$whole == 0} { lappend faults "no obstruction of the whole box was found to cut to the L" }
+  foreach rect [regexp -all -inline -- {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+} $text] {
+    lassign [lrange $rect 1 4] rx0 ry0 rx1 ry1
+    if {$rx1 > $figure(notch_x_um) + 1e-6 && $ry1 > $figure(notch_y_um) + 1e-6} {
+      lappend faults "a rectangle ($rect) reaches into the notch"
+      break
+    }
   }
   foreach layer $above {
     if {[regexp "LAYER $layer\\s" $text]} { lappend faults "layer $layer, above the top's own, is in the abstract" }
