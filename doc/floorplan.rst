@@ -414,15 +414,38 @@ in ps, setup at SS in the worst mode and hold in the worst scene.
      - +1.5
      - 0
      - +6.0 (FF)
+   * - C20 and C21 (6.43 µm mesh), after the first ECO round, extracted
+     - +39.6
+     - 0
+     - +7.4 (FF)
+   * - C20, second ECO round for slew only, sign-off partial run ``try-c20``
+     - −30.4
+     - −38.9
+     - +1.7 (FF)
+   * - C21, second ECO round with setup repair, sign-off partial run
+       ``try-c21``
+     - +19.0
+     - 0
+     - +1.7 (FF)
 
 Global routing of runs C17 and C19 ends without overflow (gcell edges over the
 adjusted capacity all keep free tracks), and detailed routing ends without a
 marker of its own. The router's last count, 1,062, is exactly the pins on the
 notch's two inner edges, which it reports against the notch, counted as an
 obstruction, and cannot mend; sign-off's routing check leaves those out. The
-ECO round repairs slew with the case analysis lifted and 30% of the limit in
+ECO round repairs slew with the case analysis lifted and 40% of the limit in
 hand, then setup, then hold at the ends that miss 5 ps, and routes the
 changes.
+
+Sign-off extracts each straight piece of wire as one resistor with its load at
+its ends, and the flow's own extraction spreads that load along the wire. On a
+long M7 run over a tile the two differ most: in run C19 sign-off read 355.1 ps
+of slew where the flow read 258.5 ps, and in run C20 −30.4 ps of setup where
+the flow read +43.7 ps. A second ECO round therefore works on an extraction of
+sign-off's kind, made by OpenROAD (``flow/cluster/coupled.tcl``): nets within
+15% of the slew limit get a rule that keeps a free track beside them on M7,
+setup is repaired with 10 ps in hand, and the changes are routed
+(``flow/cluster/spacing.tcl``; ``runs/cluster_supply_and_slew.rst``).
 
 Power
 =====
@@ -430,11 +453,22 @@ Power
 The tile's grid is made of M1 and M2 rails along the rows, M5 straps (also
 over the macros, where they join the macros' M4 supply straps) and M6 straps,
 which are the tile's supply pins. The cluster adds M7 straps where they join
-the tile straps and over its own regions, and an M8 and M9 mesh of 2 µm
-straps (the widest that the layers take) with each supply every 9 µm and VSS
-half a mesh pitch from VDD. The bump sites lie on a 45 µm grid for each
-supply, VSS half a bump pitch from VDD, where a supply's M8 and M9 straps
-cross: 276 sites (140 VDD and 136 VSS) in run C19.
+the tile straps and over its own regions, M7 straps of both supplies on each
+tile column's vertical centre line, and an M8 and M9 mesh of 2 µm straps (the
+widest that the layers take) with each supply every 6.43 µm, a seventh of the
+bump pitch, and VSS half a mesh pitch from VDD. The bump sites lie on a 45 µm
+grid for each supply, VSS half a bump pitch from VDD, where a supply's M8 and
+M9 straps cross: 276 sites (140 VDD and 136 VSS) in run C21. Each bump is taken
+as a round pad 16 µm across, which feeds its own crossing and the four
+crossings of its supply next to it (675 VDD and 672 VSS source points in the
+sign-off configuration, ``make cluster-power-sources``).
+
+The centre straps answer the way the IR analysis loads a tile: the tile is one
+node joined to the middle of each of its M6 supply straps, so its whole current
+enters on its vertical centre line, and the M6 straps carry it there from the
+nearest M7 strap. A column whose regular M7 straps miss that line by more than
+0.7 µm gets a strap of each supply short of one, both set evenly about the line
+where both are short.
 
 .. list-table::
    :header-rows: 1
@@ -455,12 +489,15 @@ the levels, since their drops add. The tile gets 1.0% and the cluster 2.0%,
 checked by the IR check of that level, which the tile passes in run T6
 (0.47%).
 
-The cluster's share is not met. With each tile counted at the 89.6 mW of its
-own sign-off run, 2.7 W/mm² over the L, the first mesh of 1.6 µm straps every
-45 µm dropped 7.07% on VDD and 7.36% on VSS (sign-off run ``cluster-full3``
-on run C17), and the mesh above 3.59% and 3.53% (run C19), against 2.0%. The
-rest lies in the M7 straps over the tiles and their vias to the tiles' M6
-straps, and in treating each bump as one source point at a strap crossing.
+With each tile counted at the 89.6 mW of its own sign-off run, 2.7 W/mm² over
+the L, the first mesh of 1.6 µm straps every 45 µm dropped 7.07% on VDD and
+7.36% on VSS (sign-off run ``cluster-full3`` on run C17), and 2 µm straps every
+9 µm with one source point a bump 3.59% and 3.53% (run C19). The grid above
+with 16 µm pads drops 1.71% on VDD and 1.40% on VSS (run C20, sign-off partial
+run ``try-c20``). With one source point a bump, the same grid dropped 2.23% and
+2.20% on C19's layout (experiment E3 in ``runs/cluster_supply_and_slew.rst``):
+the pads are a requirement on the die's bumps, which the integration notes
+state.
 
 Clock
 =====

@@ -32,11 +32,15 @@ with the tile as an abstract.
      - ``tct_tile.lef``, with pins on M3 and M5 along the south edge, supply pins
        on the M6 straps, M1 to M6 obstructed
      - ``tct_cluster.lef``, with pins on the notch edges and the south edge,
-       supply on M8 and M9, M1 to M7 obstructed over the L only
+       supply pins on the M9 mesh, M1 to M9 obstructed over the L only (the
+       notch and the bump layer above M9 are left open)
    * - Liberty
      - ``tct_tile_ss.lib`` and ``tct_tile_ff.lib``, timing at SS and FF from the
        extracted tile, with the tile's clock insertion delay
-     - ``tct_cluster_ss.lib``, ``tct_cluster_ff.lib``
+     - ``tct_cluster_ss.lib``, ``tct_cluster_ff.lib`` and ``tct_cluster_tt.lib``,
+       each written in a session with that corner alone, from the final layout
+       extracted as sign-off extracts it, without the constraints' driving
+       cell; they leave out path exceptions with ``-through`` or ``-to``
    * - Netlist
      - ``tct_tile.v``, with scan chains stitched
      - ``tct_cluster.v``, with the tile as a module reference
@@ -52,14 +56,16 @@ the PDK, so their cells are empty in the GDS and their Liberty is a
 typical-only model at 0.70 V and 25 C. Every figure on a macro path is
 therefore an estimate.
 
-The routed top of run C19 has no routing marker of its own and is merged
-with the tiles' GDS. No abstract or timing view of the cluster is written
-yet.
+The routed top of run C21 has no routing marker of its own, is merged with
+the tiles' GDS and passes its whole sign-off run (``cluster-full5``). Its
+abstract and timing views are written by ``make cluster-handoff`` into
+``build/cluster/handoff``.
 
 Pins
 ====
 
-The pin positions below are those of the routed top of run C19, in µm from
+The pin positions below are those of the routed top of runs C19 to C21 (the
+same in each), in µm from
 the south-west corner of the box (531.792 × 571.32 µm). The notch's inner
 corner stands at (354.672, 381.24) µm. Supply pins are the M9 straps of the
 mesh.
@@ -231,10 +237,10 @@ The cluster has 52 scan chains, ``scan_in[n]`` to ``scan_out[n]``.
      - at most 1,600 flops
    * - 48 to 50
      - the top
-     - 1,569 flops each (run C19)
+     - 1,569 flops each (run C21)
    * - 51
      - the top
-     - 1,567 flops (run C19)
+     - 1,567 flops (run C21)
 
 Every chain shifts on ``clk`` at 200 MHz (5 ns). During shift,
 ``test_mode`` = 1, ``scan_en`` = 1 and ``mbist_mode`` = 0 are held, and
@@ -245,14 +251,14 @@ on the rising edge of ``clk`` with 2.75 ns of the 5 ns period outside the
 cluster. The reset synchronizer flops have an asynchronous clear and are not
 on any chain. Capture (``test_mode`` = 1, ``scan_en`` = 0) is not timed at
 speed; its hold is checked by ``make capture-hold`` without the crossing
-exceptions, and the routed top of run C19 meets it by 7.0 ps at FF. The
+exceptions, and the routed top of run C21 meets it by 1.7 ps at FF. The
 tile's chain lengths are given in the floorplan.
 
 The top's four chains are stitched by the placed order and stay within the
 1,600 flops of the specification. No chain of the top starts or ends on a
 register of the APB slave, because the slave's port paths would then cross
 clocks. The shift simulation of the 52 chains (``make cluster-scan``) passes
-on the routed netlists of run C19 and the tile, and every scan input meets
+on the routed netlists of run C21 and the tile, and every scan input meets
 hold at both corners.
 
 Power
@@ -272,16 +278,23 @@ The cluster has one supply, ``VDD`` and ``VSS``, with no power gating.
        M6 straps
    * - Cluster
      - M9 (and M8) mesh
-     - M7 straps over the tiles where they join the tile's M6 straps and over
-       the top's regions, M8 and M9 mesh of 2 µm straps every 9 µm for each
-       supply, fed at the die's bumps, VDD and VSS each on a 45 µm grid
-       offset by half a pitch (the sites are listed in the sign-off
-       configuration of the cluster)
+     - M7 straps over the tiles where they join the tile's M6 straps, on each
+       tile column's centre line and over the top's regions, M8 and M9 mesh of
+       2 µm straps every 6.43 µm for each supply, fed at the die's bumps, VDD
+       and VSS each on a 45 µm grid offset by half a pitch (the sites are in
+       ``build/cluster/floorplan.bumps``, written by the floorplan)
 
 The static IR drop limit of 3% per rail is shared, 1.0% to the tile and 2.0%
 to the cluster. The tile's power and the cluster's estimate are given in the
 floorplan. At the workload's activity the cluster draws about 739 mW,
-each tile counted at the 89.6 mW of its own sign-off run. The cluster's
-static drop is 3.59% on VDD and 3.53% on VSS with the bumps as single points
-at the strap crossings (run C19), over its share, so the die's bumps and the
-cluster's grid must be revisited together.
+each tile counted at the 89.6 mW of its own sign-off run.
+
+The cluster's share holds only with bump pads of at least 16 µm across,
+centred on the sites. Its sign-off takes each bump as a round 16 µm pad that
+feeds the crossings of its supply's straps beneath it (five for most bumps),
+and reads 1.71% on VDD and 1.40% on VSS (run C20). With each bump as one 2 µm
+point the same grid dropped 2.23% and 2.20% (experiment E3 on run C19's
+layout), over the share. The die's bump plan must therefore give pads of that
+size at these sites, with vias from the pad to every M9 strap of its supply
+that it covers; a smaller pad, or one that lands on fewer straps, needs the
+drop worked out again.

@@ -284,3 +284,37 @@ their report.json.
      - DRC, LVS and routing pass; slew 2 pins over; IR 3.59% / 3.53%
      - 69.9%
      - :doc:`cluster_second_route`
+   * - C20
+     - 47d57bc without the second round's setup repair (not committed)
+     - cluster
+     - GDS with the 6.43 µm mesh, centre straps and 16 µm pads; second ECO round for slew only; partial run
+       ``try-c20``
+     - −30.4
+     - −38.9
+     - +1.7
+     - 0
+     - slew passes; IR 1.71% / 1.40%
+     - 69.9%
+     - :doc:`cluster_supply_and_slew`
+   * - C21
+     - 47d57bc
+     - cluster
+     - GDS; second ECO round with setup repair on the coupled extraction; partial run ``try-c21``
+     - +19.0
+     - 0
+     - +1.7
+     - 0
+     - slew passes
+     - 69.9%
+     - :doc:`cluster_supply_and_slew`
+   * - C21 sign-off
+     - 47d57bc
+     - cluster
+     - whole sign-off run ``cluster-full5``, SIGNOFF PASS: 29 checks pass
+     - +19.0
+     - 0
+     - +1.7
+     - 0
+     - DRC, LVS, routing, slew pass; IR 1.71% / 1.40%
+     - 69.9%
+     - :doc:`cluster_supply_and_slew`

@@ -4,20 +4,20 @@ cluster,bench_mbist_cycles,2728
 cluster,bench_steady_end_ns,43371
 cluster,bench_steady_start_ns,18720
 cluster,bench_step_cycles,8217
-cluster,cell_area_um2,4780.72
+cluster,cell_area_um2,4935.8
 cluster,core_area_um2,299077
 cluster,die_area_um2,303823
 cluster,excepted_endpoints,344
 cluster,exceptions,11
-cluster,hold_slack_ns,0.006975
+cluster,hold_slack_ns,0.001668
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,738.908
-cluster,setup_slack_ns,0.018188
+cluster,power_mw,739.674
+cluster,setup_slack_ns,0.01899
 cluster,step_cycles_at_four_columns,8217
 cluster,synth_cells,15103
 cluster,timed_endpoints,45349
-cluster,wire_length_um,1.37852e+06
+cluster,wire_length_um,1.4007e+06
 tile,bench_steady_end_ns,41370
 tile,bench_steady_start_ns,16719
 tile,bench_step_cycles,8217

@@ -5,12 +5,12 @@ C += A·B on a 32×32 block of complex block-floating-point values, 64 deep per 
 that arrive on one 256-bit operand stream. The top routes commands, broadcasts operand lines, merges the
 tiles' results onto one 256-bit result port, holds the APB registers and runs March C- on all 80 SRAM macros.
 The design is written in SystemVerilog and implemented on ASAP7 at 1.0 GHz. The RTL is frozen at commit
-ecf9401. The tile is signed off; the cluster is routed clean but **not signed off**: the open items are listed
-below and in `signoff/pending`.
+ecf9401. The tile is signed off, and the cluster's whole sign-off run on its routed top (run C21) ends
+SIGNOFF PASS (29 checks); the weaknesses that remain are listed under Status.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The routed cluster (run C19) with its signal and clock wires: the L-shaped top with its north-east ninth notched
+The routed cluster (run C21) with its signal and clock wires: the L-shaped top with its north-east ninth notched
 out for the NoC router stop, and the eight tiles in a 3×3 grid without that cell. The operand and result ports
 stand on the notch's two inner edges, APB and test ports on the south edge. Over each tile the top has only M7,
 where the operand broadcast comes down and each tile's result word climbs to its column head in a span of its
@@ -26,26 +26,26 @@ OCV and 30 ps of setup uncertainty; hold is also timed at FF with 8 ps.
 | tile sign-off | SIGNOFF PASS | **PASS**, all 28 checks | sign-off `tile` (T6) on the tile GDS that the top merges, 52ffcce |
 | core clock, tile | 1.0 GHz at SS | setup slack +52.8 ps in every mode | T6 |
 | hold, tile | ≥ 0 at SS and FF | +10.0 ps at FF in every mode | T6 |
-| cluster sign-off | SIGNOFF PASS | **not met**: 27 checks pass, slew (2 pins) and IR drop fail, see Status | sign-off `cluster-full4` on C19, fe80446 |
-| core clock, cluster | 1.0 GHz at SS | setup slack +18.2 ps in every mode | cluster-full4 |
-| hold, cluster | ≥ 0 at SS and FF | +7.0 ps in every mode | cluster-full4 |
-| flat timing, both levels | met, every mode, SS and FF | setup +18.5 ps (SS), hold +7.0 ps (FF) | `make flat-timing`, C19 with T6 |
-| capture hold | ≥ 0, both corners | +7.0 ps at FF, crossing paths +14.4 ps | `make capture-hold`, C19 |
-| routing | no overflow, no marker | no overflow, no marker of the top's own; routing check passes | C19, cluster-full4 |
+| cluster sign-off | SIGNOFF PASS | **PASS**, all 29 checks | sign-off `cluster-full5` on C21, 47d57bc |
+| core clock, cluster | 1.0 GHz at SS | setup slack +19.0 ps in every mode | cluster-full5 |
+| hold, cluster | ≥ 0 at SS and FF | +1.7 ps at FF in every mode | cluster-full5 |
+| flat timing, both levels | met, every mode, SS and FF | setup +18.9 ps (SS), hold +1.7 ps (FF) | `make flat-timing`, C21 with T6 |
+| capture hold | ≥ 0, both corners | +1.7 ps at FF, crossing paths +74.3 ps | `make capture-hold`, C21 |
+| routing | no overflow, no marker | no overflow, no marker of the top's own; routing check passes | C21, cluster-full5 |
 | tile utilization | 54% | 54.3% of the core (cells, taps and macros) | T6 |
-| channel widths | ≤ 12 µm | 9.936 to 11.88 µm | `make cluster-check`, C19 |
+| channel widths | ≤ 12 µm | 9.936 to 11.88 µm | `make cluster-check`, C19 to C21 (same floorplan) |
 | static IR drop, tile share | ≤ 1.0% | 0.47% | T6 |
-| static IR drop, cluster share | ≤ 2.0%, 3% with the tile | **3.59% (VDD), 3.53% (VSS)**; with the tile **4.06% and 3.98%** (`make ir-sum`) | cluster-full4, T6 |
+| static IR drop, cluster share | ≤ 2.0%, 3% with the tile | 1.71% (VDD), 1.40% (VSS) with 16 µm bump pads; with the tile 2.18% and 1.84% (`make ir-sum`) | cluster-full5, T6 |
 | step time at four columns | ≤ 9,000 cycles | 8,217 | bench workload run, T6 and cluster-full3 |
 | March C- on 80 macros | ≤ 12,000 cycles | 2,728 | cluster bench mbist run |
 | read address to array edge | ≤ 5 cycles | 5 | `make tile-targets` on the routed tile |
 | operand port to farthest bank write | ≤ 6 cycles | 5 (top 2, tile 3) | `make tile-targets` |
-| scan chains | 6 a tile, 4 at the top, ≤ 1,600 flops | tile 6, longest 977; top 4, longest 1,569; all 52 shift (`make cluster-scan`) | C19, T6 |
+| scan chains | 6 a tile, 4 at the top, ≤ 1,600 flops | tile 6, longest 977; top 4, longest 1,569; all 52 shift (`make cluster-scan`) | C21, T6 |
 | SLVT share | ≤ 32% of cells | tile 0%, top 0% | `make tile-targets` |
 | macro input setup slack | ≥ 50 ps at SS, collars in | tile 358 ps | `make tile-targets` |
-| DRC, LVS | clean | tile clean; cluster clean (DRC on the deck's 627 windows of 3,132) | T6, cluster-full4 |
-| coverage | 90% lines and branches | tile 100% / 99.5%; cluster 98.8% / 97.2% | T6; cluster-full4 |
-| mutants | 85% and 70% caught | tile 93.3% / 95%; cluster 93.3% / 100% (all / control) | T6; cluster-full4 |
+| DRC, LVS | clean | tile clean; cluster clean (DRC on the deck's 627 windows of 3,132) | T6, cluster-full5 |
+| coverage | 90% lines and branches | tile 100% / 99.5%; cluster 98.8% / 97.2% | T6; cluster-full5 |
+| mutants | 85% and 70% caught | tile 93.3% / 95%; cluster 93.3% / 100% (all / control) | T6; cluster-full5 |
 | cells | tile about 27,000, top about 12,000 | tile 25,060 synthesized, top 15,103 | T6, cluster-full4 |
 
 ## Building and checking
@@ -58,7 +58,8 @@ four tools stands in `tools/`.
     make ci             # the landing checks, as CI runs them (about 35 minutes)
     make tile-final     # the tile from RTL to GDS
     make cluster        # the top through placement, with the tile's views
-    make cluster-final  # the top to GDS, with its ECO round, merged with the tile's GDS
+    make cluster-final  # the top to GDS, with its two ECO rounds, merged with the tile's GDS
+    make cluster-handoff  # the cluster's abstract and a Liberty view for each corner, for the die
     make signoff        # both levels to GDS, both whole sign-off runs and the project's own checks
 
 `make ci` runs the functional sign-off of both levels (bench, coverage, and mutants on one core: at more cores the
@@ -81,22 +82,38 @@ derivation in `doc/floorplan.rst`, the design review in `doc/design_review.rst` 
 The tile is signed off: its whole sign-off run (T6) ends SIGNOFF PASS on the GDS that the top merges, and its
 own checks (`make tile-scan tile-march tile-targets reset-check`) pass.
 
-The cluster reaches GDS with no global-route overflow and no routing marker of its own (run C19, after one ECO
-round on the routed database). Its whole sign-off run `cluster-full4` passes 27 checks, DRC, LVS, levels,
-slack, clocks, crossings, coverage and mutants among them, and fails two (excerpt in
-`runs/excerpts/cluster_signoff.txt`):
+The cluster is signed off: its whole sign-off run `cluster-full5` on run C21 (commit 47d57bc) ends SIGNOFF PASS
+with all 29 checks passing, DRC, LVS, levels, slack, electrical, IR drop, clocks, crossings, coverage and
+mutants among them (excerpt in `runs/excerpts/cluster_signoff.txt`). Run C19's two misses were met by changes
+that `runs/cluster_supply_and_slew.rst` traces:
 
-- electrical: 2 pins over the slew limit at SS (worst 0.355 ns against 0.32 ns), on long M7 wires over the tiles,
-  where sign-off reads 30 to 40% more slew than the flow's extraction.
-- IR drop: 3.59% on VDD and 3.53% on VSS against the cluster's 2.0%, with each tile at the 89.6 mW of its own
-  sign-off run. The first mesh of 1.6 µm straps every 45 µm dropped 7.07% and 7.36% (run C17, sign-off run
-  `cluster-full3`); the mesh now has 2 µm straps every 9 µm, the widest the layers take. The M7 straps over the
-  tiles, their vias and the bump model are left to look at.
+- IR drop: sign-off draws each tile's current on the tile's vertical centre line, so each supply now has an M7
+  strap there; the M8 and M9 mesh has a 2 µm strap of each supply every 6.43 µm; and each bump is taken as a
+  round pad 16 µm across on its site, which feeds the crossings of its supply that it covers. 1.71% on VDD and
+  1.40% on VSS, 2.18% and 1.84% with the tile (`make ir-sum`). With one 2 µm source point a bump the same grid
+  dropped 2.23% and 2.20% (experiment E3), over the share: **the die's bumps must have pads of at least 16 µm**
+  on these sites (`doc/integration.rst`).
+- Slew and setup: sign-off's extraction puts a straight wire's load at its ends, and the flow's spreads it, so
+  long M7 runs over the tiles read up to 37% more slew in sign-off. A second ECO round works on an extraction of
+  sign-off's kind made by OpenROAD: nets within 15% of the slew limit get a free track on each side on M7, and
+  setup is repaired there (−30.5 ps to +20.4 ps on that extraction in C21).
 
-`make flat-timing`, `make capture-hold`, `make cluster-scan` and `make cluster-march` pass on run C19, each
-with its self-test failing on a bad input. `make ir-sum` fails: the levels' drops add to 4.06% on VDD and 3.98%
-on VSS against 3%.
-Every open item stands in `signoff/pending` with its figure.
+`make flat-timing`, `make capture-hold`, `make cluster-scan`, `make cluster-march` and `make ir-sum` pass on run
+C21, each with its self-test failing on a bad input (excerpts in `runs/excerpts/`). The cluster's views for the
+die are written by `make cluster-handoff`: an abstract with the notch left open for the router stop, and a
+Liberty view for each corner, each in a session of its own. `signoff/pending` is empty.
+
+Weaknesses that stay listed:
+
+- Hold at FF is met by 1.7 ps at the top (collector head registers of column 1, in sign-off and flat timing);
+  met, but thin.
+- The IR figure holds for 16 µm bump pads, an assumption on the die's bump plan that the plan does not state.
+- Sign-off does not judge 687,998 DRC markers in 17 rules that stock blocks break too, and its DRC ran on 627 of
+  the die's 3,132 windows.
+- The sign-off command's mutant check can stop with "Text file busy" at more than one core (seen once in CI on
+  b9407f7); CI runs it on one core. The whole run `make signoff` still runs it at four cores.
+- The cluster's Liberty views leave out the constraints' path exceptions with `-through` or `-to` (the model
+  writer's own warning), so the paths that those exceptions cover read as single-cycle paths in them.
 
 Mutants that survive the benches:
 
