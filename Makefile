@@ -193,7 +193,8 @@ cluster-early: build/cluster/synth/tct_cluster.v
 # of what it does not measure; outside CI
 SIGNOFF_CHECKS := tile-scan tile-scan-selftest tile-march tile-march-selftest tile-targets reset-check reset-check-selftest \
   cluster-scan cluster-scan-selftest cluster-march cluster-march-selftest \
-  flat-timing,flat-timing-selftest,capture-hold,capture-hold-selftest ir-sum,ir-sum-selftest
+  flat-timing,flat-timing-selftest,capture-hold,capture-hold-selftest ir-sum,ir-sum-selftest \
+  cluster-handoff,cluster-handoff-selftest
 
 signoff:
 	$(MAKE) tile-final

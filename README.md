@@ -70,8 +70,9 @@ with its floorplan, scan and stage checks, the equivalence of the placed tile an
 RTL, and the early sign-off of both levels. `make signoff` adds, after both sign-off runs, the project's own
 checks with their self-tests: scan shift through the 52 chains (`tile-scan`, `cluster-scan`), the march on the
 routed netlists (`tile-march`, `cluster-march`), the four-state reset check (`reset-check`), the tile's targets
-(`tile-targets`), flat timing of both levels (`flat-timing`), the capture hold check (`capture-hold`) and the
-levels' IR drop sum (`ir-sum`). The top's target check on its placement is `make cluster-check`.
+(`tile-targets`), flat timing of both levels (`flat-timing`), the capture hold check (`capture-hold`), the
+levels' IR drop sum (`ir-sum`) and the cluster's views for the die with their abstract's self-test
+(`cluster-handoff`). The top's target check on its placement is `make cluster-check`.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the floorplan
 derivation in `doc/floorplan.rst`, the design review in `doc/design_review.rst` and the integration notes in
