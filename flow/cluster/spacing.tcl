@@ -1,12 +1,15 @@
 # a second ECO round on the coupled extraction of the first round's layout (flow/cluster/coupled.tcl), which
 # times as sign-off does: long nets whose slew comes within spacing_slew_margin of the limit get a rule that
 # keeps a free track each side of them on M7 (their load is mostly coupling to the words that run beside them
-# over the tiles), setup is repaired with spacing_setup_margin in hand, and the changed nets are routed again.
+# over the tiles), setup and then hold are repaired with margins in hand, and the changed nets are routed again.
 # Run C20's first round left -30.4 ps of setup on this extraction, which sign-off read too, where the round's own
 # extraction read +43.7 ps
 source flow/cluster/session.tcl
 
-# setup kept in hand by this round's repair, in ps
+# setup kept in hand by this round's repair, in ps; hold is repaired to the first round's margin at the ends that
+# have less, as there: run C21, whose round repaired setup alone, met hold by 1.7 ps on this extraction and in
+# sign-off, against +7.5 ps on the flow's own, and a plain hold repair to 5 ps here put in 689 buffers for the
+# one end under it
 set spacing_setup_margin 10
 
 cluster_open eco 1 $repair_corners
@@ -54,7 +57,12 @@ foreach net $nets {
   $term connect $net
 }
 repair_timing -setup -setup_margin $spacing_setup_margin
-puts "spacing: worst setup slack [format %.1f [sta::worst_slack -max]] ps after repair"
+puts "spacing: worst hold slack [format %.1f [sta::worst_slack -min]] ps on the coupled extraction"
+if {![flow_hook eco_hold]} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+puts "spacing: worst setup slack [format %.1f [sta::worst_slack -max]] ps and hold slack\
+  [format %.1f [sta::worst_slack -min]] ps after repair"
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/spacing.drc.rpt -bottom_routing_layer $min_routing_layer \
