@@ -86,8 +86,8 @@ planned does not exist yet.
      - fixed
      - scan chain target check in the tile's floorplan check (tile only),
        the top's stitched chains of 1,567 to 1,569 flops (layout runs C19 and
-       C21), scan shift simulation of the 52 chains of the routed top and
-       tiles (``make cluster-scan``, runs C19 and C21)
+       C22), scan shift simulation of the 52 chains of the routed top and
+       tiles (``make cluster-scan``, runs C19 and C22)
    * - DR-7
      - A tile outline set at 54% from the first synthesis ends at 56 to 59%
        once routed, because scan, clock tree, repair and hold buffers add 8
@@ -192,7 +192,7 @@ planned does not exist yet.
        run after the clock tree, and what it reports is to be repaired.
      - fixed
      - capture hold check (``make capture-hold``) on the routed top of run
-       C21: worst hold +1.7 ps at FF over the whole capture mode, +74.3 ps on
+       C22: worst hold +8.4 ps at FF over the whole capture mode, +74.3 ps on
        the 62 crossing endpoints (run C19: +7.0 ps and +14.4 ps)
    * - DR-18
      - The interface notes gave back-to-back APB accesses every 6 ``pclk``

@@ -427,6 +427,11 @@ in ps, setup at SS in the worst mode and hold in the worst scene.
      - +19.0
      - 0
      - +1.7 (FF)
+   * - C22, second ECO round with setup and hold repair, sign-off partial run
+       ``try-c22``
+     - +19.0
+     - 0
+     - +8.4 (FF)
 
 Global routing of runs C17 and C19 ends without overflow (gcell edges over the
 adjusted capacity all keep free tracks), and detailed routing ends without a
@@ -444,7 +449,8 @@ of slew where the flow read 258.5 ps, and in run C20 −30.4 ps of setup where
 the flow read +43.7 ps. A second ECO round therefore works on an extraction of
 sign-off's kind, made by OpenROAD (``flow/cluster/coupled.tcl``): nets within
 15% of the slew limit get a rule that keeps a free track beside them on M7,
-setup is repaired with 10 ps in hand, and the changes are routed
+setup is repaired with 10 ps in hand, hold at the ends under 5 ps, and the
+changes are routed
 (``flow/cluster/spacing.tcl``; ``runs/cluster_supply_and_slew.rst``).
 
 Power
@@ -458,7 +464,7 @@ tile column's vertical centre line, and an M8 and M9 mesh of 2 µm straps (the
 widest that the layers take) with each supply every 6.43 µm, a seventh of the
 bump pitch, and VSS half a mesh pitch from VDD. The bump sites lie on a 45 µm
 grid for each supply, VSS half a bump pitch from VDD, where a supply's M8 and
-M9 straps cross: 276 sites (140 VDD and 136 VSS) in run C21. Each bump is taken
+M9 straps cross: 276 sites (140 VDD and 136 VSS) in runs C20 to C22. Each bump is taken
 as a round pad 16 µm across, which feeds its own crossing and the four
 crossings of its supply next to it (675 VDD and 672 VSS source points in the
 sign-off configuration, ``make cluster-power-sources``).

@@ -56,15 +56,15 @@ the PDK, so their cells are empty in the GDS and their Liberty is a
 typical-only model at 0.70 V and 25 C. Every figure on a macro path is
 therefore an estimate.
 
-The routed top of run C21 has no routing marker of its own, is merged with
-the tiles' GDS and passes its whole sign-off run (``cluster-full5``). Its
+The routed top of run C22 has no routing marker of its own, is merged with
+the tiles' GDS and passes its whole sign-off run (``cluster-full6``). Its
 abstract and timing views are written by ``make cluster-handoff`` into
 ``build/cluster/handoff``.
 
 Pins
 ====
 
-The pin positions below are those of the routed top of runs C19 to C21 (the
+The pin positions below are those of the routed top of runs C19 to C22 (the
 same in each), in µm from
 the south-west corner of the box (531.792 × 571.32 µm). The notch's inner
 corner stands at (354.672, 381.24) µm. Supply pins are the M9 straps of the
@@ -237,10 +237,10 @@ The cluster has 52 scan chains, ``scan_in[n]`` to ``scan_out[n]``.
      - at most 1,600 flops
    * - 48 to 50
      - the top
-     - 1,569 flops each (run C21)
+     - 1,569 flops each (run C22)
    * - 51
      - the top
-     - 1,567 flops (run C21)
+     - 1,567 flops (run C22)
 
 Every chain shifts on ``clk`` at 200 MHz (5 ns). During shift,
 ``test_mode`` = 1, ``scan_en`` = 1 and ``mbist_mode`` = 0 are held, and
@@ -251,14 +251,14 @@ on the rising edge of ``clk`` with 2.75 ns of the 5 ns period outside the
 cluster. The reset synchronizer flops have an asynchronous clear and are not
 on any chain. Capture (``test_mode`` = 1, ``scan_en`` = 0) is not timed at
 speed; its hold is checked by ``make capture-hold`` without the crossing
-exceptions, and the routed top of run C21 meets it by 1.7 ps at FF. The
+exceptions, and the routed top of run C22 meets it by 8.4 ps at FF. The
 tile's chain lengths are given in the floorplan.
 
 The top's four chains are stitched by the placed order and stay within the
 1,600 flops of the specification. No chain of the top starts or ends on a
 register of the APB slave, because the slave's port paths would then cross
 clocks. The shift simulation of the 52 chains (``make cluster-scan``) passes
-on the routed netlists of run C21 and the tile, and every scan input meets
+on the routed netlists of run C22 and the tile, and every scan input meets
 hold at both corners.
 
 Power

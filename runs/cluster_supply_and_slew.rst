@@ -1,5 +1,5 @@
-Cluster: the tiles' current, the bumps and sign-off's extraction (C20, C21)
-==========================================================================
+Cluster: the tiles' current, the bumps and sign-off's extraction (C20 to C22)
+==============================================================================
 
 Run C19 (sign-off run ``cluster-full4``) left two misses: 2 pins over the slew
 limit at SS and an IR drop of 3.59% on VDD and 3.53% on VSS against 2.0%.
@@ -156,3 +156,32 @@ levels (setup +18.9 ps at SS, hold +1.7 ps at FF), the capture hold check
 (+1.7 ps at FF, +74.3 ps on the crossing paths), the shift of all 52 chains,
 the march on the routed netlists with the injected faults reported for their
 macros, and the IR sum (2.18% on VDD, 1.84% on VSS, against 3%).
+
+Rebuilding C21
+--------------
+
+After a comment in the top's settings changed, C21 was built again from
+commit 47d57bc's files with ``make cluster-final THREADS=8``: the final DEF and
+netlist came out byte for byte the same, and the GDS the same in every record
+but the dates of its library and cells.
+
+Run C22
+-------
+
+C21 met hold by 1.7 ps at FF, in sign-off and in flat timing (collector head
+registers of column 1), where the first round's extraction read +7.5 ps. The
+second round now also repairs hold on the coupled extraction at the ends under
+5 ps, and only there: a plain hold repair to 5 ps put in 689 buffers for the
+one end under it, and the repair that leaves the other ends alone put in one.
+Run C22 (commit ab4a271) reads +8.4 ps of hold and +19.0 ps of setup in the
+sign-off partial run ``try-c22``, and its whole run ``cluster-full6`` ends::
+
+    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... power_mw=739.67 setup_slack_ns=0.01899 hold_slack_ns=0.008406 ...
+    PASS  ir           2 of 2 items passed (VDD 1.7141%, VSS 1.3954%)
+    PASS  drc          3 of 3 items passed (the deck ran on 627 of the die's 3132 windows)
+
+The project's own checks pass on C22 (``runs/excerpts``): flat timing (setup
++18.9 ps at SS, hold +8.4 ps at FF), capture hold (+8.4 ps at FF, +74.3 ps on
+the crossing paths), the shift of all 52 chains, the march with the injected
+faults reported, and the IR sum (2.18% on VDD, 1.84% on VSS, against 3%).

@@ -318,3 +318,25 @@ their report.json.
      - DRC, LVS, routing, slew pass; IR 1.71% / 1.40%
      - 69.9%
      - :doc:`cluster_supply_and_slew`
+   * - C22
+     - ab4a271
+     - cluster
+     - GDS; second ECO round also repairs hold at the ends under 5 ps; partial run ``try-c22``
+     - +19.0
+     - 0
+     - +8.4
+     - 0
+     - slew passes
+     - 69.9%
+     - :doc:`cluster_supply_and_slew`
+   * - C22 sign-off
+     - ab4a271
+     - cluster
+     - whole sign-off run ``cluster-full6``, SIGNOFF PASS: 29 checks pass
+     - +19.0
+     - 0
+     - +8.4
+     - 0
+     - DRC, LVS, routing, slew pass; IR 1.71% / 1.40%
+     - 69.9%
+     - :doc:`cluster_supply_and_slew`

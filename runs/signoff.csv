@@ -4,12 +4,12 @@ cluster,bench_mbist_cycles,2728
 cluster,bench_steady_end_ns,43371
 cluster,bench_steady_start_ns,18720
 cluster,bench_step_cycles,8217
-cluster,cell_area_um2,4935.8
+cluster,cell_area_um2,4935.87
 cluster,core_area_um2,299077
 cluster,die_area_um2,303823
 cluster,excepted_endpoints,344
 cluster,exceptions,11
-cluster,hold_slack_ns,0.001668
+cluster,hold_slack_ns,0.008406
 cluster,max_delays_ns,1
 cluster,period_ns,1
 cluster,power_mw,739.674
@@ -17,7 +17,7 @@ cluster,setup_slack_ns,0.01899
 cluster,step_cycles_at_four_columns,8217
 cluster,synth_cells,15103
 cluster,timed_endpoints,45349
-cluster,wire_length_um,1.4007e+06
+cluster,wire_length_um,1.40071e+06
 tile,bench_steady_end_ns,41370
 tile,bench_steady_start_ns,16719
 tile,bench_step_cycles,8217

@@ -5,12 +5,12 @@ C += A·B on a 32×32 block of complex block-floating-point values, 64 deep per 
 that arrive on one 256-bit operand stream. The top routes commands, broadcasts operand lines, merges the
 tiles' results onto one 256-bit result port, holds the APB registers and runs March C- on all 80 SRAM macros.
 The design is written in SystemVerilog and implemented on ASAP7 at 1.0 GHz. The RTL is frozen at commit
-ecf9401. The tile is signed off, and the cluster's whole sign-off run on its routed top (run C21) ends
+ecf9401. The tile is signed off, and the cluster's whole sign-off run on its routed top (run C22) ends
 SIGNOFF PASS (29 checks); the weaknesses that remain are listed under Status.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The routed cluster (run C21) with its signal and clock wires: the L-shaped top with its north-east ninth notched
+The routed cluster (run C22) with its signal and clock wires: the L-shaped top with its north-east ninth notched
 out for the NoC router stop, and the eight tiles in a 3×3 grid without that cell. The operand and result ports
 stand on the notch's two inner edges, APB and test ports on the south edge. Over each tile the top has only M7,
 where the operand broadcast comes down and each tile's result word climbs to its column head in a span of its
@@ -26,26 +26,26 @@ OCV and 30 ps of setup uncertainty; hold is also timed at FF with 8 ps.
 | tile sign-off | SIGNOFF PASS | **PASS**, all 28 checks | sign-off `tile` (T6) on the tile GDS that the top merges, 52ffcce |
 | core clock, tile | 1.0 GHz at SS | setup slack +52.8 ps in every mode | T6 |
 | hold, tile | ≥ 0 at SS and FF | +10.0 ps at FF in every mode | T6 |
-| cluster sign-off | SIGNOFF PASS | **PASS**, all 29 checks | sign-off `cluster-full5` on C21, 47d57bc |
-| core clock, cluster | 1.0 GHz at SS | setup slack +19.0 ps in every mode | cluster-full5 |
-| hold, cluster | ≥ 0 at SS and FF | +1.7 ps at FF in every mode | cluster-full5 |
-| flat timing, both levels | met, every mode, SS and FF | setup +18.9 ps (SS), hold +1.7 ps (FF) | `make flat-timing`, C21 with T6 |
-| capture hold | ≥ 0, both corners | +1.7 ps at FF, crossing paths +74.3 ps | `make capture-hold`, C21 |
-| routing | no overflow, no marker | no overflow, no marker of the top's own; routing check passes | C21, cluster-full5 |
+| cluster sign-off | SIGNOFF PASS | **PASS**, all 29 checks | sign-off `cluster-full6` on C22, ab4a271 |
+| core clock, cluster | 1.0 GHz at SS | setup slack +19.0 ps in every mode | cluster-full6 |
+| hold, cluster | ≥ 0 at SS and FF | +8.4 ps at FF in every mode | cluster-full6 |
+| flat timing, both levels | met, every mode, SS and FF | setup +18.9 ps (SS), hold +8.4 ps (FF) | `make flat-timing`, C22 with T6 |
+| capture hold | ≥ 0, both corners | +8.4 ps at FF, crossing paths +74.3 ps | `make capture-hold`, C22 |
+| routing | no overflow, no marker | no overflow, no marker of the top's own; routing check passes | C22, cluster-full6 |
 | tile utilization | 54% | 54.3% of the core (cells, taps and macros) | T6 |
-| channel widths | ≤ 12 µm | 9.936 to 11.88 µm | `make cluster-check`, C19 to C21 (same floorplan) |
+| channel widths | ≤ 12 µm | 9.936 to 11.88 µm | `make cluster-check`, C19 to C22 (same floorplan) |
 | static IR drop, tile share | ≤ 1.0% | 0.47% | T6 |
-| static IR drop, cluster share | ≤ 2.0%, 3% with the tile | 1.71% (VDD), 1.40% (VSS) with 16 µm bump pads; with the tile 2.18% and 1.84% (`make ir-sum`) | cluster-full5, T6 |
+| static IR drop, cluster share | ≤ 2.0%, 3% with the tile | 1.71% (VDD), 1.40% (VSS) with 16 µm bump pads; with the tile 2.18% and 1.84% (`make ir-sum`) | cluster-full6, T6 |
 | step time at four columns | ≤ 9,000 cycles | 8,217 | bench workload run, T6 and cluster-full3 |
 | March C- on 80 macros | ≤ 12,000 cycles | 2,728 | cluster bench mbist run |
 | read address to array edge | ≤ 5 cycles | 5 | `make tile-targets` on the routed tile |
 | operand port to farthest bank write | ≤ 6 cycles | 5 (top 2, tile 3) | `make tile-targets` |
-| scan chains | 6 a tile, 4 at the top, ≤ 1,600 flops | tile 6, longest 977; top 4, longest 1,569; all 52 shift (`make cluster-scan`) | C21, T6 |
+| scan chains | 6 a tile, 4 at the top, ≤ 1,600 flops | tile 6, longest 977; top 4, longest 1,569; all 52 shift (`make cluster-scan`) | C22, T6 |
 | SLVT share | ≤ 32% of cells | tile 0%, top 0% | `make tile-targets` |
 | macro input setup slack | ≥ 50 ps at SS, collars in | tile 358 ps | `make tile-targets` |
-| DRC, LVS | clean | tile clean; cluster clean (DRC on the deck's 627 windows of 3,132) | T6, cluster-full5 |
-| coverage | 90% lines and branches | tile 100% / 99.5%; cluster 98.8% / 97.2% | T6; cluster-full5 |
-| mutants | 85% and 70% caught | tile 93.3% / 95%; cluster 93.3% / 100% (all / control) | T6; cluster-full5 |
+| DRC, LVS | clean | tile clean; cluster clean (DRC on the deck's 627 windows of 3,132) | T6, cluster-full6 |
+| coverage | 90% lines and branches | tile 100% / 99.5%; cluster 98.8% / 97.2% | T6; cluster-full6 |
+| mutants | 85% and 70% caught | tile 93.3% / 95%; cluster 93.3% / 100% (all / control) | T6; cluster-full6 |
 | cells | tile about 27,000, top about 12,000 | tile 25,060 synthesized, top 15,103 | T6, cluster-full4 |
 
 ## Building and checking
@@ -83,7 +83,7 @@ derivation in `doc/floorplan.rst`, the design review in `doc/design_review.rst` 
 The tile is signed off: its whole sign-off run (T6) ends SIGNOFF PASS on the GDS that the top merges, and its
 own checks (`make tile-scan tile-march tile-targets reset-check`) pass.
 
-The cluster is signed off: its whole sign-off run `cluster-full5` on run C21 (commit 47d57bc) ends SIGNOFF PASS
+The cluster is signed off: its whole sign-off run `cluster-full6` on run C22 (commit ab4a271) ends SIGNOFF PASS
 with all 29 checks passing, DRC, LVS, levels, slack, electrical, IR drop, clocks, crossings, coverage and
 mutants among them (excerpt in `runs/excerpts/cluster_signoff.txt`). Run C19's two misses were met by changes
 that `runs/cluster_supply_and_slew.rst` traces:
@@ -97,17 +97,16 @@ that `runs/cluster_supply_and_slew.rst` traces:
 - Slew and setup: sign-off's extraction puts a straight wire's load at its ends, and the flow's spreads it, so
   long M7 runs over the tiles read up to 37% more slew in sign-off. A second ECO round works on an extraction of
   sign-off's kind made by OpenROAD: nets within 15% of the slew limit get a free track on each side on M7, and
-  setup is repaired there (−30.5 ps to +20.4 ps on that extraction in C21).
+  setup (−30.5 ps to +20.4 ps on that extraction) and then hold at the ends under 5 ps (+1.7 ps to +8.4 ps,
+  one buffer) are repaired there (run C22).
 
 `make flat-timing`, `make capture-hold`, `make cluster-scan`, `make cluster-march` and `make ir-sum` pass on run
-C21, each with its self-test failing on a bad input (excerpts in `runs/excerpts/`). The cluster's views for the
+C22, each with its self-test failing on a bad input (excerpts in `runs/excerpts/`). The cluster's views for the
 die are written by `make cluster-handoff`: an abstract with the notch left open for the router stop, and a
 Liberty view for each corner, each in a session of its own. `signoff/pending` is empty.
 
 Weaknesses that stay listed:
 
-- Hold at FF is met by 1.7 ps at the top (collector head registers of column 1, in sign-off and flat timing);
-  met, but thin.
 - The IR figure holds for 16 µm bump pads, an assumption on the die's bump plan that the plan does not state.
 - Sign-off does not judge 687,998 DRC markers in 17 rules that stock blocks break too, and its DRC ran on 627 of
   the die's 3,132 windows.
