@@ -111,6 +111,10 @@ Number of array columns
 -----------------------
 
 The tile is sized for about 27,000 cells and the cluster for about 228,000.
+Synthesis is held to twice the estimates of each level's own logic: at most
+54,000 cells for the tile (about 27,000 estimated) and 24,000 for the top
+(about 12,000 estimated). The sign-off size check counts them against 1.5
+times its base of 36,000 and 16,000 cells.
 The tile was synthesized at each accepted number of columns (commit bb85ca7).
 
 .. list-table::

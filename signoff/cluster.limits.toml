@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+# the size check allows 1.5 times cells, so synthesis of the top's own logic is held to 24,000
+# cells, twice the specification's estimate of 12,000
+cells = 16000
 
 [timing]
 max_delay_ns = 1.0
@@ -84,3 +86,9 @@ max = 9000
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+# outline frozen with the rtl: the bounding box of the L-shaped outline, 531.792 x 571.32 um,
+# three tile outlines and two channels each way with the margins
+[[goal]]
+figure = "die_area_um2"
+max = 303824

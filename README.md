@@ -46,7 +46,8 @@ OCV and 30 ps of setup uncertainty; hold is also timed at FF with 8 ps.
 | DRC, LVS | clean | tile clean; cluster clean (DRC on the deck's 627 windows of 3,132) | T6, cluster-full6 |
 | coverage | 90% lines and branches | tile 100% / 99.5%; cluster 98.8% / 97.2% | T6; cluster-full6 |
 | mutants | 85% and 70% caught | tile 93.3% / 95%; cluster 93.3% / 100% (all / control) | T6; cluster-full6 |
-| cells | tile about 27,000, top about 12,000 | tile 25,060 synthesized, top 15,103 | T6, cluster-full4 |
+| cells | tile about 27,000 (at most 54,000), top about 12,000 (at most 24,000) | tile 25,060 synthesized, top 15,103 | size check, runs tile.goals and cluster.goals on T6 and C22 |
+| die area | tile ≤ 25,480 µm², cluster ≤ 303,824 µm² (bounding box of the L) | 25,479.8 µm², 303,823.4 µm² | goals check, runs tile.goals and cluster.goals |
 
 ## Building and checking
 
