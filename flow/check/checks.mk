@@ -165,3 +165,56 @@ ir-sum-selftest:
 	    echo "$$name: $$found"; \
 	  fi; \
 	done
+
+# clock insertion figures of the final layouts in the func mode: the top with the tile's timing views, and the
+# tile alone, each corner in a session of its own
+CLOCK_FIGURES := build/checks_clock
+CLOCK_TOP_RUN ?= $(SIGNOFF_OUT)/cluster
+CLOCK_TILE_RUN ?= $(SIGNOFF_OUT)/tile
+CLOCK_TILE_VIEWS ?= build/cluster/tile
+CLOCK_CORNERS := SS FF
+CLOCK_CASES := $(sort $(wildcard tests/cases/clock_figures/*.sdc))
+
+.PHONY: clock-figures clock-figures-selftest
+
+clock-figures clock-figures-selftest: THREADS = 4
+
+clock-figures:
+	@mkdir -p $(CLOCK_FIGURES)
+	@status=0; \
+	for level in cluster tile; do \
+	  run=$(CLOCK_TOP_RUN); [ $$level = tile ] && run=$(CLOCK_TILE_RUN); \
+	  for corner in $(CLOCK_CORNERS); do \
+	    rm -f $(CLOCK_FIGURES)/$$level.$$corner.rpt; \
+	    CLOCK_LEVEL=$$level CLOCK_RUN=$$run CLOCK_TILE_VIEWS=$(CLOCK_TILE_VIEWS) CLOCK_CORNER=$$corner \
+	      CLOCK_REPORT=$(CLOCK_FIGURES)/$$level.$$corner.rpt \
+	      $(call pnr_run,$(CLOCK_FIGURES)/$$level.$$corner.log,flow/check/clock_figures.tcl) > /dev/null || status=1; \
+	    if [ -f $(CLOCK_FIGURES)/$$level.$$corner.rpt ]; then \
+	      grep '^arrival\|^p*clk \|^port registers\|^fault\|^result' $(CLOCK_FIGURES)/$$level.$$corner.rpt \
+	        | sed "s/^/$$level $$corner: /"; \
+	      grep -q '^result pass' $(CLOCK_FIGURES)/$$level.$$corner.rpt || status=1; \
+	    else \
+	      echo "$$level $$corner: no report"; tail -3 $(CLOCK_FIGURES)/$$level.$$corner.log; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# each case is read in place of the top's func constraints at SS and must make the figures fail with the fault
+# that its first line names
+clock-figures-selftest:
+	@mkdir -p $(CLOCK_FIGURES)/cases
+	@for case in $(CLOCK_CASES); do \
+	  name=$$(basename $$case .sdc); \
+	  expected=$$(sed -n '1s/^# fault \([^:]*\):.*/\1/p' $$case); \
+	  [ -n "$$expected" ] || { echo "$$name: the first line names no fault"; exit 1; }; \
+	  rm -f $(CLOCK_FIGURES)/cases/$$name.rpt; \
+	  if CLOCK_SDC=$$case CLOCK_LEVEL=cluster CLOCK_RUN=$(CLOCK_TOP_RUN) CLOCK_TILE_VIEWS=$(CLOCK_TILE_VIEWS) \
+	    CLOCK_CORNER=SS CLOCK_REPORT=$(CLOCK_FIGURES)/cases/$$name.rpt \
+	    $(call pnr_run,$(CLOCK_FIGURES)/cases/$$name.log,flow/check/clock_figures.tcl) > /dev/null; then \
+	    echo "$$name: the figures were measured"; exit 1; \
+	  fi; \
+	  found=$$(grep -m1 "^fault .*$$expected" $(CLOCK_FIGURES)/cases/$$name.rpt) \
+	    || { echo "$$name: no fault '$$expected'"; tail -3 $(CLOCK_FIGURES)/cases/$$name.log; exit 1; }; \
+	  echo "$$name: $$found"; \
+	done
