@@ -69,7 +69,8 @@
       "+test=reset_apb",
       "+test=hazards +seed=2",
       "+test=backpressure +seed=3",
-      "+test=mbist_fault +seed=4"
+      "+test=mbist_fault +seed=4",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -49,7 +49,10 @@
       "+test=bist",
       "+test=reset",
       "+test=layouts +seed=2",
-      "+test=accumulate +seed=3"
+      "+test=accumulate +seed=3",
+      "+test=load_stall",
+      "+test=short_reset",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,11 +12,11 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 case $bench in
   cluster)
     top=tct_cluster_tb
-    runs="test=workload test=mbist test=mbist_fault test=hazards test=errors test=backpressure test=reset_core test=reset_apb test=hazards,seed=2 test=backpressure,seed=3 test=mbist_fault,seed=4"
+    runs="test=workload test=mbist test=mbist_fault test=hazards test=errors test=backpressure test=reset_core test=reset_apb test=hazards,seed=2 test=backpressure,seed=3 test=mbist_fault,seed=4 test=test_mode"
     ;;
   tile)
     top=tct_tile_tb
-    runs="test=workload test=layouts test=accumulate test=interlock test=bist test=reset test=layouts,seed=2 test=accumulate,seed=3"
+    runs="test=workload test=layouts test=accumulate test=interlock test=bist test=reset test=layouts,seed=2 test=accumulate,seed=3 test=load_stall test=short_reset test=capture"
     ;;
   *)
     echo "unknown bench $bench" >&2

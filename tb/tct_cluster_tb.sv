@@ -23,10 +23,12 @@ module tct_cluster_tb;
     forever #(clk_half_ns) clk = ~clk;
   end
 
+  bit pclk_stopped = 0;
+
   // pclk drifts against clk, so the crossing sees every phase
   initial begin
     #0.237;
-    forever #(pclk_half_ns) pclk = ~pclk;
+    forever #(pclk_half_ns) pclk = pclk_stopped ? 1'b0 : ~pclk;
   end
 
   // dut
@@ -345,8 +347,12 @@ module tct_cluster_tb;
   assert property (@(posedge pclk) !presetn |-> !apb_pready)
     else fail("apb_pready high while presetn is asserted");
 
-  assert property (@(posedge pclk) disable iff (!presetn) apb_psel && apb_penable && !apb_pready |=> apb_psel)
+  // in test mode the slave runs on clk, and so does the bench's access
+  assert property (@(posedge pclk) disable iff (!presetn || test_mode) apb_psel && apb_penable && !apb_pready |=> apb_psel)
     else fail("apb access dropped by the bench");
+
+  assert property (@(posedge clk) disable iff (!presetn || !test_mode) apb_psel && apb_penable && !apb_pready |=> apb_psel)
+    else fail("apb access dropped by the bench in test mode");
 
   // stream helpers
   line_t lines_scratch[LINES_AB];
@@ -1118,6 +1124,88 @@ module tct_cluster_tb;
     mbist_mode = 1'b0;
   endtask
 
+  // apb access driven on clk for test mode, with cycles counting the clk cycles of apb_psel high
+  task automatic apb_clock_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
+                                  output bit error, output int cycles);
+    longint start;
+    @(posedge clk);
+    start = cycle;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    @(posedge clk);
+    apb_penable <= 1'b1;
+    do @(negedge clk); while (apb_pready !== 1'b1 && cycle - start < 100);
+    if (apb_pready !== 1'b1) fail($sformatf("apb access to %h in test mode not answered in 100 cycles", address));
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(posedge clk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    cycles = int'(cycle - start);
+  endtask
+
+  // run: test mode, where the test clock mux gives the apb slave clk. pclk stopped and pclk running must give
+  // the same answers in the same number of clk cycles
+  task automatic run_test_mode();
+    logic [11:0] addresses[3];
+    logic [31:0] reference_data[3];
+    int reference_cycles[3];
+    logic [31:0] value;
+    bit error;
+    int cycles;
+    addresses = '{ADDR_ID, ADDR_CONTROL, ADDR_ERROR};
+    read_id();
+    expect_register(ADDR_CONTROL, 32'h1, 32'hffff_ffff);
+    repeat (5) @(posedge pclk);
+
+    // capture mode with pclk stopped
+    pclk_stopped = 1;
+    #(3 * pclk_half_ns);
+    test_mode = 1'b1;
+    repeat (10) @(posedge clk);
+    for (int a = 0; a < 3; a++) begin
+      apb_clock_access(0, addresses[a], 0, reference_data[a], error, reference_cycles[a]);
+      if (error) fail($sformatf("read of %h in test mode ended with pslverr", addresses[a]));
+      repeat (5) @(posedge clk);
+    end
+    $display("test mode reads with pclk stopped: %0d, %0d and %0d clk cycles", reference_cycles[0],
+             reference_cycles[1], reference_cycles[2]);
+    if (reference_data[0][31:8] !== 24'h7C7A01 || reference_data[1] !== 32'h1 || reference_data[2] !== 32'h0)
+      fail($sformatf("test mode reads %h %h %h", reference_data[0], reference_data[1], reference_data[2]));
+
+    // pclk running at every phase against clk
+    pclk_stopped = 0;
+    for (int n = 0; n < 15; n++) begin
+      int a;
+      a = n % 3;
+      repeat ($urandom_range(12, 5)) @(posedge clk);
+      apb_clock_access(0, addresses[a], 0, value, error, cycles);
+      if (error || value !== reference_data[a] || cycles != reference_cycles[a])
+        fail($sformatf("read of %h in test mode with pclk running: %h pslverr %b in %0d cycles, expected %h in %0d",
+                       addresses[a], value, error, cycles, reference_data[a], reference_cycles[a]));
+    end
+
+    // a write and its read back on the same clock
+    apb_clock_access(1, ADDR_CONTROL, 32'h0, value, error, cycles);
+    apb_clock_access(0, ADDR_CONTROL, 0, value, error, cycles);
+    if (error || value !== 32'h0) fail($sformatf("CONTROL reads %h after a write of 0 in test mode", value));
+    apb_clock_access(1, ADDR_CONTROL, 32'h1, value, error, cycles);
+    apb_clock_access(0, ADDR_CONTROL, 0, value, error, cycles);
+    if (error || value !== 32'h1) fail($sformatf("CONTROL reads %h after a write of 1 in test mode", value));
+
+    // back to func mode
+    repeat (10) @(posedge clk);
+    test_mode = 1'b0;
+    repeat (10) @(posedge pclk);
+    read_id();
+    expect_register(ADDR_CONTROL, 32'h1, 32'hffff_ffff);
+    check_errors();
+    expect_quiet();
+  endtask
+
   // test selection
   initial begin
     int seed;
@@ -1160,6 +1248,10 @@ module tct_cluster_tb;
       "mbist_fault": begin
         cycle_limit = 40000;
         run_mbist_fault();
+      end
+      "test_mode": begin
+        cycle_limit = 20000;
+        run_test_mode();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -121,6 +121,7 @@ module tct_tile_tb;
   int step_count[2];
   int eout_pulses;
   longint step_sent_cycle;
+  longint set_credit_cycle[2];
   bit bubble;
 
   task automatic clear_credits();
@@ -150,6 +151,7 @@ module tct_tile_tb;
       end
       for (int s = 0; s < 2; s++)
         if (op_credit_set[s]) begin
+          set_credit_cycle[s] = cycle;
           step_count[s]--;
           if (step_count[s] < 0) fail($sformatf("set %0d credit returned with no step on it", s));
         end
@@ -500,6 +502,93 @@ module tct_tile_tb;
     wait_idle(40000);
   endtask
 
+  // exponent load held between its two lines while a step on the other set reads its exponents
+  task automatic run_load_stall();
+    logic [7:0] exp_a[ROWS];
+    logic [7:0] exp_b[ROWS];
+    line_t exp_lines[LINES_EXP];
+    builder.load_set(8'h01, 0, LAYOUT_K, 0, LAYOUT_O, 1, 1, 3);
+    builder.load_set(8'h01, 1, LAYOUT_O, 1, LAYOUT_K, 0, 1, 3);
+    builder.step(8'h01, 1, 0, 1);
+    builder.drain(8'h01, 8'h51);
+    random_exponents(exp_a, exp_b, 3);
+    encode_exponents(exp_a, exp_b, exp_lines);
+    builder.push(1, exp_header(8'h01, 0));
+    builder.push(0, exp_lines[0]);
+    while (builder.lines.size() != 0) @(posedge clk);
+    if (step_count[1] == 0) fail("step on set 1 done before the exponent load began");
+    while (step_count[1] != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    builder.push(0, exp_lines[1]);
+    builder.step(8'h01, 0, 0, 1);
+    builder.drain(8'h01, 8'h52);
+    wait_idle(40000);
+  endtask
+
+  // one-cycle reset at the tile pin around the end of a step, which must leave the tile as a longer one
+  // does: no credit afterwards, and the next step right
+  int short_reset_window = 8;
+
+  task automatic run_short_reset();
+    longint step_length;
+    builder.load_set(8'h01, 0, LAYOUT_K, 0, LAYOUT_O, 0, 1, 3);
+    builder.step(8'h01, 0, 0, 0);
+    while (step_count[0] == 0) @(posedge clk);
+    while (step_count[0] != 0) @(posedge clk);
+    step_length = set_credit_cycle[0] - step_sent_cycle;
+    wait_idle(2000);
+    for (int shift = 0; shift < short_reset_window; shift++) begin
+      builder.load_set(8'h01, 0, LAYOUT_K, 0, LAYOUT_O, 0, 1, 3);
+      builder.step(8'h01, 0, 0, 0);
+      while (step_count[0] == 0) @(posedge clk);
+      while (cycle < step_sent_cycle + step_length - 2 - shift) @(posedge clk);
+      rst_n <= 1'b0;
+      @(posedge clk);
+      rst_n <= 1'b1;
+      in_reset = 1;
+      builder.lines.delete();
+      model.reset();
+      clear_credits();
+      word_index = 0;
+      @(posedge clk);
+      in_reset = 0;
+      repeat (40) @(posedge clk);
+      if (op_busy !== 1'b0) fail($sformatf("op_busy high after a one-cycle reset %0d cycles before the set credit",
+                                           2 + shift));
+    end
+    builder.load_set(8'h01, 0, LAYOUT_O, 1, LAYOUT_K, 0, 1, 3);
+    builder.step(8'h01, 0, 0, 2);
+    builder.drain(8'h01, 8'h71);
+    builder.step(8'h01, 0, 1, 2);
+    builder.drain(8'h01, 8'h72);
+    wait_idle(40000);
+  endtask
+
+  // capture mode (test_mode high, scan_en low) holds every clock gate open, which must change nothing at the
+  // ports, also across idle gaps longer than the array gate's 24 cycles
+  task automatic run_capture();
+    test_mode = 1'b1;
+    repeat (10) @(posedge clk);
+    builder.load_set(8'h01, 0, LAYOUT_K, 0, LAYOUT_O, 1, 1, 3);
+    builder.load_set(8'h01, 1, LAYOUT_O, 1, LAYOUT_K, 0, 1, 3);
+    builder.step(8'h01, 1, 0, 1);
+    builder.drain(8'h01, 8'h61);
+    wait_idle(40000);
+    repeat (100) @(posedge clk);
+    builder.step(8'h01, 0, 0, 2);
+    builder.drain(8'h01, 8'h62);
+    wait_idle(40000);
+    exponent_round(1, 1);
+    wait_idle(40000);
+
+    // back to func mode, accumulating on the result of capture mode
+    test_mode = 1'b0;
+    repeat (10) @(posedge clk);
+    builder.step(8'h01, 0, 1, exponent_offset_a[1] + exponent_offset_b[1]);
+    builder.drain(8'h01, 8'h63);
+    wait_idle(40000);
+  endtask
+
   // test selection
   initial begin
     int seed;
@@ -535,6 +624,18 @@ module tct_tile_tb;
       "reset": begin
         cycle_limit = 60000;
         run_reset();
+      end
+      "load_stall": begin
+        cycle_limit = 40000;
+        run_load_stall();
+      end
+      "short_reset": begin
+        cycle_limit = 120000;
+        run_short_reset();
+      end
+      "capture": begin
+        cycle_limit = 60000;
+        run_capture();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
