@@ -241,3 +241,4 @@ include flow/cluster.mk
 
 include flow/check/checks.mk
 include tools/checks.mk
+include flow/handoff.mk

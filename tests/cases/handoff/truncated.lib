@@ -1,0 +1,26 @@
+/* the tile's slow-corner timing view cut off inside its clock pin, as a copy stopped by a full disk leaves it */
+library (tct_tile_ss) {
+  delay_model : table_lookup;
+  capacitive_load_unit (1,fF);
+  leakage_power_unit : 1pW;
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_upper_threshold_pct_fall : 90;
+  nom_process : 1.0;
+  nom_temperature : 100.0;
+  nom_voltage : 0.63;
+  cell (tct_tile) {
+    area : 0;
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 

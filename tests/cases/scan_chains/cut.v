@@ -1,0 +1,27 @@
+// the scan input of u_core.state_q[1] is tied low, which cuts chain 0
+module scan_leaf (clk, scan_en, d, q, scan_in, scan_out);
+ input clk;
+ input scan_en;
+ input d;
+ output q;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+
+ wire tied, si0, q0, q0_n, q0_p, q1, q1_l, q2, q3, q4, d3;
+
+ TIELOx1_ASAP7_75t_R tie (.L(tied));
+ BUFx2_ASAP7_75t_R in_buffer (.A(scan_in[0]), .Y(si0));
+ SDFHx1_ASAP7_75t_R \u_core.state_q[0]  (.CLK(clk), .D(d), .SE(scan_en), .SI(si0), .QN(q0));
+ INVx1_ASAP7_75t_R hold_first (.A(q0), .Y(q0_n));
+ INVx1_ASAP7_75t_R hold_second (.A(q0_n), .Y(q0_p));
+ SDFHx1_ASAP7_75t_R \u_core.state_q[1]  (.CLK(clk), .D(q0), .SE(scan_en), .SI(tied), .QN(q1));
+ DLLx1_ASAP7_75t_R lockup (.CLK(clk), .D(q1), .Q(q1_l));
+ SDFHx1_ASAP7_75t_R \u_core.state_q[2]  (.CLK(clk), .D(q1), .SE(scan_en), .SI(q1_l), .QN(q2));
+ BUFx2_ASAP7_75t_R out_buffer (.A(q2), .Y(scan_out[0]));
+
+ AND2x2_ASAP7_75t_R next (.A(q0), .B(q1), .Y(d3));
+ SDFHx1_ASAP7_75t_R \u_core.count_q[0]  (.CLK(clk), .D(d3), .SE(scan_en), .SI(scan_in[1]), .QN(q3));
+ SDFHx1_ASAP7_75t_R \u_core.count_q[1]  (.CLK(clk), .D(q3), .SE(scan_en), .SI(q3), .QN(q4));
+ INVx1_ASAP7_75t_R out_inverter (.A(q4), .Y(scan_out[1]));
+ NAND2xp5_ASAP7_75t_R result (.A(q2), .B(q4), .Y(q));
+endmodule
