@@ -1,5 +1,12 @@
 THREADS ?= 8
 
+# each level's layout keeps the thread count that its recorded runs were made at, since the placer's and the
+# router's results follow it
+TILE_THREADS := 4
+CLUSTER_THREADS := 8
+build/tile/%: override THREADS = $(TILE_THREADS)
+build/cluster/%: override THREADS = $(CLUSTER_THREADS)
+
 include tools/tools.mk
 
 RTL_FILES := rtl/tct_pkg.sv $(filter-out rtl/tct_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -189,19 +196,35 @@ cluster-early: build/cluster/synth/tct_cluster.v
 	signoff run signoff/cluster.toml --early build/cluster/synth/tct_cluster.v
 
 
-# the whole sign-off: both levels from RTL to GDS, the sign-off command on each, then the project's own checks
-# of what it does not measure; outside CI
-SIGNOFF_CHECKS := tile-scan tile-scan-selftest tile-march tile-march-selftest tile-targets reset-check reset-check-selftest \
-  cluster-scan cluster-scan-selftest cluster-march cluster-march-selftest \
-  flat-timing,flat-timing-selftest,capture-hold,capture-hold-selftest ir-sum,ir-sum-selftest \
-  cluster-handoff,cluster-handoff-selftest
+# the whole sign-off: both levels from RTL to GDS, the sign-off command on each with the release bars, the
+# project's own checks of what it does not measure, and the hand-off views; outside CI. Each line runs its lanes
+# side by side: once the tile is built, its sign-off and own checks run beside the top's layout and sign-off, and
+# the top's own checks start when its layout is done; the last line reads both sign-off runs. The cell models
+# that both levels' simulations share are copied first.
+SIGNOFF_BARS ?= --release
+SIGNOFF_TILE_CORES ?= 4
+SIGNOFF_CLUSTER_CORES ?= 10
+
+SIGNOFF_TILE_CHECKS := tile-scan,tile-scan-selftest,tile-march,tile-march-selftest,tile-targets,reset-check,reset-check-selftest
+SIGNOFF_CLUSTER_CHECKS := cluster-scan,cluster-scan-selftest,cluster-march,cluster-march-selftest,cluster-handoff,cluster-handoff-selftest
+SIGNOFF_BOTH_CHECKS := flat-timing,flat-timing-selftest,capture-hold,capture-hold-selftest ir-sum,ir-sum-selftest \
+  clock-figures,clock-figures-selftest handoff,handoff-selftest
+
+.PHONY: tile-signoff cluster-signoff
+
+tile-signoff:
+	signoff run signoff/tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_BARS)
+
+cluster-signoff:
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
 
 signoff:
-	$(MAKE) tile-final
-	signoff run signoff/tile.toml -j 4
-	$(MAKE) cluster-final
-	signoff run signoff/cluster.toml -j 4
-	tests/landing.sh $(SIGNOFF_CHECKS)
+	@tests/landing.sh tile-final,cluster-tile-snapshot,check-cell-models || exit 1; \
+	status=0; \
+	tests/landing.sh tile-signoff $(SIGNOFF_TILE_CHECKS) cluster-final,cluster-signoff \
+	  @cluster-final,$(SIGNOFF_CLUSTER_CHECKS) || status=1; \
+	tests/landing.sh $(SIGNOFF_BOTH_CHECKS) || status=1; \
+	exit $$status
 
 # flat timing of both levels with every tile's parasitics, from the sign-off runs' layouts (or the runs that
 # FLAT_TOP_RUN and FLAT_TILE_RUN name): every mode at SS and FF, setup and hold at each; every session runs and
