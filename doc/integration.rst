@@ -11,64 +11,178 @@ south inner edge and the result port on its west inner edge. ``clk`` and
 on the south edge. Ports, registers and their behaviour are given in the
 port and register reference, and sizes in the floorplan.
 
+The figures here come from the tile of run T6 and the top of run C22 with
+its whole sign-off run ``cluster-full6``, unless another run is named. Timing
+is closed at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV, 30 ps of
+setup and 8 ps of hold uncertainty.
+
 Hand-off views
 ==============
 
-``make handoff`` builds every view of both levels from the routed databases
-into ``build/handoff/tile/`` and ``build/handoff/cluster/`` (planned). Both
-levels are delivered, so that the chip team can time the cluster flat or
-with the tile as an abstract.
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/tile/`` and ``build/handoff/cluster/``, then reads every
+view back with the open tools. Both levels are delivered, so that the chip
+team can time the cluster flat or with the tile as an abstract. A view is
+written only from a final file that exists, and the target never rebuilds a
+layout. If a view is missing or fails its read-back, the target fails and
+names the view.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 22 56
+
+   * - Tile
+     - Cluster
+     - Content
+   * - ``tct_tile.gds``
+     - ``tct_cluster.gds``
+     - Layout from the level's final stage. The cluster's GDS has the tile's
+       GDS merged in. The SRAM macros are empty cells (see Known limits).
+   * - ``tct_tile.lef``
+     - ``tct_cluster.lef``
+     - Abstract. The tile has its signal pins on M3 and M5 along the south
+       edge, its supply pins on the M6 straps and M1 to M6 obstructed. The
+       cluster has its signal pins on the notch's inner edges and the south
+       edge, its supply pins on the M9 mesh and M1 to M9 obstructed over the
+       L only. The notch and the Pad layer above M9 are left open.
+   * - ``tct_tile_ss.lib``, ``tct_tile_ff.lib``, ``tct_tile_tt.lib``
+     - ``tct_cluster_ss.lib``, ``tct_cluster_ff.lib``,
+       ``tct_cluster_tt.lib``
+     - Timing view of each corner, each written in a session with that
+       corner alone. Both are written with the functional constraints
+       without their driving cell, and with the clock insertion delay of
+       the level's own tree. The tile's views use the tile's extracted
+       wires. The cluster's views use the final layout extracted as
+       sign-off extracts it, with the tiles as their views.
+   * - ``tct_tile.v``
+     - ``tct_cluster.v``
+     - Final netlist with the scan chains stitched. The cluster's netlist
+       references ``tct_tile`` as a module.
+   * - ``tct_tile.pg.v``
+     - ``tct_cluster.pg.v``
+     - Netlist with supply connections, for LVS at the die.
+   * - ``tct_tile_ss.spef``, ``tct_tile_ff.spef``
+     - ``tct_cluster_ss.spef``, ``tct_cluster_ff.spef``
+     - Parasitics. The tile's come from the extraction of its routing stage,
+       and the cluster's from the extraction of sign-off's kind that its
+       timing views read, with the tiles as abstracts. The platform's
+       extraction rules hold one process corner, so the SS and FF files of
+       a level carry the same wires.
+   * - ``tct_tile.func.sdc``, ``tct_tile.mbist.sdc``, ``tct_tile.shift.sdc``
+     - ``tct_cluster.func.sdc``, ``tct_cluster.mbist.sdc``,
+       ``tct_cluster.shift.sdc``
+     - Constraints of each mode, written after the final layout and its
+       parasitics are read, so that each port budget counts from the
+       clock's mean arrival on the routed tree. Times are in ps and loads
+       in fF. Every path exception carries its reason in a comment above
+       it, and the file names no path of the build machine.
+   * - ``tct_tile.budget.sdc``
+     -
+     - The tile's functional constraints at 1 ns, in which every port is
+       checked to hold 650 ps of the cycle outside the tile (see Port
+       budgets).
+   * - ``tct_tile.scan_chains.txt``
+     - ``tct_cluster.scan_chains.txt``
+     - Order of every chain, traced through the final netlist from scan
+       input to scan output (see Scan connection).
+   * - ``MANIFEST.json``
+     - ``MANIFEST.json``
+     - Size and SHA-256 of every file, the commit, whether the work tree was
+       clean, the checksum of the final database and the sign-off run whose
+       exported layout matches the level's final DEF.
+
+Each view is read back as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
 
    * - View
-     - Tile
-     - Cluster
+     - Read-back
    * - GDS
-     - ``tct_tile.gds``
-     - ``tct_cluster.gds``, with the tile GDS merged in
-   * - LEF abstract
-     - ``tct_tile.lef``, with pins on M3 and M5 along the south edge, supply pins
-       on the M6 straps, M1 to M6 obstructed
-     - ``tct_cluster.lef``, with pins on the notch edges and the south edge,
-       supply pins on the M9 mesh, M1 to M9 obstructed over the L only (the
-       notch and the bump layer above M9 are left open)
-   * - Liberty
-     - ``tct_tile_ss.lib`` and ``tct_tile_ff.lib``, timing at SS and FF from the
-       extracted tile, with the tile's clock insertion delay
-     - ``tct_cluster_ss.lib``, ``tct_cluster_ff.lib`` and ``tct_cluster_tt.lib``,
-       each written in a session with that corner alone, from the final layout
-       extracted as sign-off extracts it, without the constraints' driving
-       cell; they leave out path exceptions with ``-through`` or ``-to``
-   * - Netlist
-     - ``tct_tile.v``, with scan chains stitched
-     - ``tct_cluster.v``, with the tile as a module reference
-   * - SPEF
-     - ``tct_tile.spef`` at the SS and FF corners
-     - ``tct_cluster.spef`` at the SS and FF corners
-   * - SDC
-     - ``func.sdc``, ``mbist.sdc``, ``shift.sdc``
-     - ``func.sdc``, ``mbist.sdc``, ``shift.sdc``
+     - Opened in KLayout. It must have exactly one top cell of the level's
+       name. The cluster's GDS must place the cell ``tct_tile`` as many
+       times as its netlist instantiates the tile, and that cell must have
+       the size of the tile's own GDS.
+   * - Abstract and timing views
+     - Read in OpenROAD with the kit's technology and cell abstracts, at
+       each corner. The abstract and the timing view must have the same
+       signal pins. The tile is then linked under the cluster's final
+       netlist, and the cluster under a wrapper with its own ports, and a
+       path must be timed through each instance.
+   * - Netlist, parasitics and constraints
+     - The netlist is linked with the macros' views (tile) or the tile's
+       views (cluster), both parasitics files are annotated to it, and each
+       mode's constraints are read and timed on it. Each constraints file
+       has already been read alone on the final netlist in a session of its
+       own when it was written.
+   * - Netlist with supplies
+     - Linked. It must have ``VDD`` and ``VSS`` ports and cell pins on
+       ``VDD``.
+   * - Scan chain lists
+     - The first line must give the design and its chain count.
+   * - Manifest
+     - Every expected file must be present and not empty.
 
-The kit's ``fakeram_256x64`` and ``fakeram_256x128`` macros have no layout in
-the PDK, so their cells are empty in the GDS and their Liberty is a
-typical-only model at 0.70 V and 25 C. Every figure on a macro path is
-therefore an estimate.
-
-The routed top of run C22 has no routing marker of its own, is merged with
-the tiles' GDS and passes its whole sign-off run (``cluster-full6``). Its
-abstract and timing views are written by ``make cluster-handoff`` into
-``build/cluster/handoff``.
+``make handoff-selftest`` feeds the read-back a timing view cut off inside
+its cell and a cluster GDS without the tile's cell, and each must be refused.
+``make cluster-handoff`` writes the cluster's abstract and timing views alone
+into ``build/cluster/handoff``, and its self-test lowers the notch in the
+floorplan's figures so that the abstract must be refused. The routed top of
+run C22 has no routing marker of its own, is merged with the tiles' GDS and
+passes its whole sign-off run (``cluster-full6``).
 
 Pins
 ====
 
-The pin positions below are those of the routed top of runs C19 to C22 (the
-same in each), in µm from
-the south-west corner of the box (531.792 × 571.32 µm). The notch's inner
-corner stands at (354.672, 381.24) µm. Supply pins are the M9 straps of the
-mesh.
+Positions are the pin centres in µm from the south-west corner of each box.
+
+Tile
+----
+
+Every signal pin of the tile stands on its south edge, on M3 and M5. The
+positions below are those of the routed tile (run T6), whose box is
+159.408 × 159.84 µm. The tiles are placed unmirrored in the cluster, so
+their pins face south there too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - Position
+   * - ``op_data``, ``op_valid``, ``op_head``, ``op_credit_cmd``,
+       ``op_credit_set``, ``op_busy``, ``op_eout_error``
+     - M3 and M5
+     - x = 26.289 to 53.676
+   * - ``clk``
+     - M5
+     - x = 56.556
+   * - ``rst_n``
+     - M3
+     - x = 57.681
+   * - ``res_tag``, ``res_credit``, ``res_valid``, ``res_last``,
+       ``res_data``
+     - M3 and M5
+     - x = 63.225 to 85.329
+   * - ``bist_valid``, ``bist_elem``, ``bist_done``, ``bist_fail``,
+       ``mbist_mode``, ``test_mode``, ``scan_out``
+     - M3 and M5
+     - x = 101.745 to 127.737
+   * - ``scan_en``, ``scan_in``
+     - M3 and M5
+     - x = 156.825 to 157.185
+   * - ``VDD``, ``VSS``
+     - M6
+     - straps across the tile, 0.288 µm wide, one of each supply every
+       4.32 µm (37 of each)
+
+Cluster
+-------
+
+The positions below are those of the routed top of runs C19 to C22 (the same
+in each). The box is 531.792 × 571.32 µm and the notch's inner corner stands
+at (354.672, 381.24) µm.
 
 .. list-table::
    :header-rows: 1
@@ -110,19 +224,28 @@ mesh.
      - M3 and M5
      - south edge
      - x = 2.025 to 499.788
+   * - ``VDD``, ``VSS``
+     - M9
+     - whole L
+     - straps of the mesh, 2 µm wide, one of each supply every 6.43 µm
 
-The APB slave, the test clock mux and both ``presetn`` synchronizers stand in
-the south margin beside the APB pins.
+The die reaches the supply straps through bumps on the Pad layer (see
+Power). The APB slave, the test clock mux and both ``presetn`` synchronizers
+stand in the south margin beside the APB pins, and both synchronizers of
+``rst_n`` stand at the notch's inner corner.
 
 Port budgets
 ============
 
-The budgets below are the time that the outside of the cluster takes from a
-cycle. Router port budgets are counted from the mean clock arrival at the
-cluster's port registers, and those registers stand within 30 ps of that
-mean. The insertion delay of the cluster's clock tree therefore moves the
-reference and does not take from the budget. Inputs are driven by a
+A budget is the time that the outside of a block takes from a cycle. Every
+budget is counted from the mean arrival of the port's clock at the block's
+registers, so the insertion delay of the block's clock tree moves the
+reference and does not take from the budget. The constraints take as
+reference the register clock pin nearest that mean. Inputs are driven by a
 ``BUFx2_ASAP7_75t_R`` and outputs see 4 fF.
+
+Cluster
+-------
 
 .. list-table::
    :header-rows: 1
@@ -132,75 +255,268 @@ reference and does not take from the budget. Inputs are driven by a
      - Input
      - Output
      - Inside the cluster
-   * - ``op_valid``, ``op_head``, ``op_data``, ``op_ready``
+   * - ``op_valid``, ``op_head``, ``op_data``
      - ``clk``
      - 400 ps
-     - 400 ps
-     - Port register at the pins, ``op_ready`` gated by ``rst_n``
-   * - ``res_*``
+     -
+     - Port register at the pins
+   * - ``op_ready``
      - ``clk``
-     - 400 ps (``res_ready``)
+     -
      - 400 ps
-     - Output register at the pins, ``res_ready`` drives its hold enable,
-       ``res_valid`` gated by ``rst_n``
+     - Register, gated by ``rst_n``
+   * - ``res_ready``
+     - ``clk``
+     - 400 ps
+     -
+     - Hold enable of the output register
+   * - ``res_valid``, ``res_data``, ``res_tile``, ``res_tag``, ``res_last``
+     - ``clk``
+     -
+     - 400 ps
+     - Output register at the pins, ``res_valid`` gated by ``rst_n``
    * - ``apb_*``
-     - ``pclk``
+     - ``pclk``, ``clk`` in shift mode
      - 4 ns
      - 4 ns
      - Registered both ways
    * - ``scan_in``, ``scan_out``
-     - ``clk``, shift mode
-     - 2.75 ns
-     - 2.75 ns
+     - ``clk``
+     - 2.75 ns in shift mode, 100 ps otherwise
+     - 2.75 ns in shift mode, 100 ps otherwise
      - First and last flop of each chain
    * - ``test_mode``, ``scan_en``, ``mbist_mode``
-     - static
-     - held
+     - ``clk``
+     - 2.75 ns in shift mode, 400 ps otherwise
      -
-     - Changed only while the cluster is idle
-   * - ``rst_n``, ``presetn``
-     - asynchronous
+     - Static, changed only while the cluster is idle
+   * - ``rst_n``
+     - ``clk``
+     - 100 ps
      -
+     - Gating of ``op_ready`` and ``res_valid``, three-flop synchronizers
+   * - ``presetn``
+     - ``pclk``, ``clk`` in shift mode
+     - 100 ps
      -
-     - Three-flop synchronizers, assertion at once
+     - Gating of ``apb_pready``, three-flop synchronizers
 
-The top's clock tree reaches its sinks in 465 to 755 ps at SS (run C5). The
-insertion delay of ``clk`` to the port registers and their spread about the
-mean are not reported yet.
+The specification gives the resets no budget. Their 100 ps covers the timed
+path through the pin gating, and the wire from each reset pin to the clear
+pins of its synchronizers is bounded to 1 ns without a hold check. Outside
+shift mode ``scan_en`` is held at 0, so the scan ports carry no timed data and
+keep 100 ps only to keep their paths constrained. In shift mode the APB slave
+runs on ``clk`` at 5 ns, and its 4 ns budget leaves it 1 ns.
+
+The port registers of ``clk`` must stand within 30 ps of the clock's mean
+arrival. In run C22 (func mode, ``make clock-figures``) they stand
+−16.3 to +10.3 ps about the mean of every flop at SS and −19.6 to +18.1 ps at
+FF. Those of ``pclk`` stand −1.0 to +1.2 ps about the mean of every ``pclk``
+flop at SS and −0.9 to +0.2 ps at FF. The check counts 646 port registers,
+643 that capture from one of the 363 input ports and 308 that launch to one
+of the 356 output ports. Setup is met in every mode at SS by 19.0 ps and hold at FF by
+8.4 ps (``cluster-full6``).
+
+Tile
+----
+
+The tile keeps 350 ps of each cycle at every port in every mode, and the
+top keeps the other 650 ps at 1.0 GHz, as the specification's Budgets section
+sets it. The tile's constraints give every input and output a delay of the
+period less 350 ps, so the outside is 4,650 ps in shift mode.
+``tct_tile.budget.sdc`` holds the functional constraints at 1 ns with the
+650 ps checked at every port.
+
+Inside its 350 ps the tile holds little more than a port buffer and the
+wire between the pin and its register, since the tile's inputs and outputs
+are registered next to the pins. Inside its 650 ps the top holds the
+broadcast from a column register to the input pins of the three tiles of its
+column, and the path of each result word from the tile's pins to its landing
+register. The landing registers of the south and middle rows stand beside
+the tiles' pins, and those of the north row stand in the north margin above
+the tile.
+
+The split was held on both sides as the layout went on. In run T1 the tile
+used ``rst_n`` unregistered in four units and missed setup by 24.7 ps, all on
+paths from the reset pin. The reset has been registered at the pin since run
+T2, and the tile meets every mode with +52.8 ps of setup slack at SS and
++10.0 ps of hold at FF (T6). On the top's side the result path of tile 1 to
+its landing register missed by 38.5 ps at placement in run C4, and the
+landing registers of the south row have since been placed beside the tiles'
+pins.
+
+The top times its paths to and from the tiles through the tile's timing
+view, so it counts the tile's own delays and insertion rather than the
+350 ps. On the layout and extraction of ``cluster-full6`` the worst path
+from a tile's ``res_data`` to its landing register has +58.5 ps of setup
+slack at SS, and the worst from ``res_valid`` +81.9 ps (run record
+"Cluster: what limits the setup margin (C22)"). The paths from the column registers into
+the tiles are not reported apart. The flat timing of both levels, which
+times every path across the boundary with each tile's own wires and no
+budget at the boundary, meets setup by 18.9 ps at SS and hold by 8.4 ps at
+FF in every mode (``make flat-timing``, C22 with T6).
 
 Clocks and resets
 =================
 
 ``clk`` runs at 1.0 GHz in the functional and MBIST modes and at 200 MHz in
-shift mode. ``pclk`` runs at 100 MHz, asynchronous to ``clk``, and is not used
-in shift mode. Both clocks must run while a reset is asserted. ``rst_n`` and
-``presetn`` can be asserted asynchronously and alone. Their release is
-synchronized inside the cluster. After ``rst_n`` rises, ``op_ready`` stays 0
-for the first cycles while the reset reaches the tiles, and APB accesses end
-with ``apb_pslverr`` until the APB side has seen the release.
+shift mode. ``pclk`` runs at 100 MHz, asynchronous to ``clk``. In shift mode
+and in capture the test clock mux clocks the APB slave from ``clk``, so
+``pclk`` is not used there. ``clk`` enters at the notch's inner corner and
+``pclk`` on the south edge beside the APB slave.
+
+The top's tree reaches each tile's ``clk`` pin earlier than the top's own
+flops, to leave room for the tile's own tree. The table gives the arrival of
+the rising edge at each group of sinks, midway between the early and late
+derated arrival, in the func mode (``make clock-figures``). The top is run
+C22 with the tile's timing views on the extraction of ``cluster-full6``, and
+the tile is run T6 on its own, counted from its ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - SS mean
+     - SS min to max
+     - FF mean
+     - FF min to max
+   * - ``clk``, every flop of the top
+     - 6,217
+     - 633.0
+     - 609.7 to 661.0
+     - 411.7
+     - 387.3 to 429.9
+   * - ``clk``, port registers
+     - 585
+     - 634.3
+     - 616.7 to 643.3
+     - 418.1
+     - 392.2 to 429.9
+   * - ``clk``, the tiles' ``clk`` pins
+     - 8
+     - 429.5
+     - 418.2 to 446.1
+     - 284.9
+     - 270.2 to 299.8
+   * - ``pclk``, every flop
+     - 69
+     - 444.5
+     - 443.5 to 454.3
+     - 289.4
+     - 288.5 to 299.0
+   * - ``pclk``, port registers
+     - 61
+     - 444.0
+     - 443.5 to 445.7
+     - 289.0
+     - 288.5 to 289.6
+   * - Tile, every flop
+     - 5,859
+     - 242.3
+     - 232.5 to 252.8
+     - 140.8
+     - 134.4 to 150.4
+   * - Tile, macro clock pins
+     - 10
+     - 243.2
+     - 240.6 to 248.4
+     - 145.2
+     - 142.3 to 149.6
+
+Arrivals are in ps. The spread over the eight tiles' ``clk`` pins is 27.9 ps
+at SS and 29.6 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SS
+     - 418.2
+     - 427.3
+     - 436.4
+     - 446.1
+     - 420.0
+     - 437.9
+     - 422.7
+     - 427.1
+   * - FF
+     - 270.2
+     - 276.0
+     - 299.8
+     - 299.5
+     - 278.8
+     - 293.2
+     - 278.4
+     - 283.3
+
+The tiles' ``clk`` pins are reached 203.5 ps before the mean of the top's
+flops at SS and 126.8 ps before it at FF. The tile alone reaches its flops
+242.3 ps and 140.8 ps after its pin. The two figures come from different
+sessions, and their sum is not a measured arrival. Paths across the tile
+boundary are timed with the tile's own tree by the flat timing of both
+levels (see Port budgets). Inside the tile the macro clock pins are balanced
+with the flops, and the ten macros' pins lie within the spread of the flops
+at both corners.
+
+``rst_n`` and ``presetn`` can be asserted asynchronously and alone, and both
+clocks must run while a reset is asserted. Their release is synchronized
+inside the cluster by three-flop synchronizers, one into each clock domain
+for each reset. After ``rst_n`` rises, ``op_ready`` rises again at the 7th
+``clk`` edge, or the 8th if the synchronizer's first flop misses the
+release. APB accesses end with ``apb_pslverr`` until the APB side's copy of
+the core reset is released, at most 4 ``pclk`` edges after ``rst_n`` rises.
 
 BIST connection
 ===============
 
-The memory BIST is run from APB, with no test port beyond ``mbist_mode``.
+The memory BIST runs March C- on all 80 macros at once and is controlled from
+APB, with no test port beyond ``mbist_mode``. The MBIST and MBIST_FAIL
+registers are given in the port and register reference.
 
-1. With the cluster idle, set ``mbist_mode`` to 1.
-2. Write 1 to MBIST[0] (address 0x010).
-3. Read MBIST until done (bit 1) is 1. Running (bit 0) is 1 until then.
-4. Read any_fail (bit 2), and the fail bits in MBIST_FAIL0 to MBIST_FAIL2
+1. Stop the operand stream and wait until the cluster is idle. STATUS
+   (0x008) reads 0x00000100 when no tile is busy and the router is idle.
+2. Set ``mbist_mode`` to 1.
+3. Write 1 to MBIST[0] (address 0x010).
+4. Read MBIST until done (bit 1) is 1. Running (bit 0) reads 1 until then.
+5. Read any_fail (bit 2), and the fail bits in MBIST_FAIL0 to MBIST_FAIL2
    (0x014 to 0x01C).
-5. With the cluster idle, set ``mbist_mode`` back to 0.
+6. Set ``mbist_mode`` back to 0.
 
-The run is March C- on all 80 macros at once: {w0}, up {r0, w1}, up {r1, w0},
-down {r0, w1}, down {r1, w0}, {r0}. It takes 2,560 cycles of memory
-operations plus the element round trips and the APB crossing, within 12,000
-cycles (the count is given in the specification's Memory BIST section).
-After a run every macro holds zeros, so the operands must be loaded again and
-C must be written by an overwriting STEP before use.
+The march is {w0}, up {r0, w1}, up {r1, w0}, down {r0, w1}, down {r1, w0},
+{r0}, 2,560 cycles of memory operations at 1.0 GHz. From the APB write that
+starts it to the first status read that shows done, the cluster testbench's
+mbist run takes 2,728 ``clk`` cycles against the specification's limit of
+12,000 (recorded by ``cluster-full6``). The MBIST mode is timed at speed, and
+flat timing meets it in both corners (``make flat-timing``, C22 with T6).
 
-Fail bit m of the 80-bit vector belongs to macro m = 10t + b, bank b of tile
-t. MBIST_FAIL0 holds m = 0 to 31, MBIST_FAIL1 m = 32 to 63 and MBIST_FAIL2
-bits [15:0] m = 64 to 79.
+The following rules apply to ``mbist_mode``.
+
+* It changes only while the cluster is idle.
+* No operand line may be sent while it is 1, because the collars then
+  disconnect the banks from the load unit and the array.
+* A start written while it is 0, or while a run is in progress, is ignored.
+* If it falls during a run, the run stops, running is cleared and done is
+  not set.
+
+A fail bit is sticky for one run and is cleared by the first element of the
+next run, or by ``rst_n``. ``presetn`` alone does not stop a run. After a run
+every macro holds zeros, because the last write of the march is 0 and its
+last element only reads. Operands
+must therefore be loaded again, and C is defined only after an overwriting
+STEP. The exponent registers are flops and keep their values.
+
+Fail bit m belongs to macro m = 10t + b, bank b of tile t. The tile's banks
+are as follows, and their places in the macro band are given in the
+floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -218,53 +534,125 @@ bits [15:0] m = 64 to 79.
      - ``fakeram_256x128``
      - result banks 0 and 1
 
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - m
+     - Register bits
+   * - 0
+     - 0 to 9
+     - MBIST_FAIL0[9:0]
+   * - 1
+     - 10 to 19
+     - MBIST_FAIL0[19:10]
+   * - 2
+     - 20 to 29
+     - MBIST_FAIL0[29:20]
+   * - 3
+     - 30 to 39
+     - MBIST_FAIL0[31:30] (banks 0, 1), MBIST_FAIL1[7:0] (banks 2 to 9)
+   * - 4
+     - 40 to 49
+     - MBIST_FAIL1[17:8]
+   * - 5
+     - 50 to 59
+     - MBIST_FAIL1[27:18]
+   * - 6
+     - 60 to 69
+     - MBIST_FAIL1[31:28] (banks 0 to 3), MBIST_FAIL2[5:0] (banks 4 to 9)
+   * - 7
+     - 70 to 79
+     - MBIST_FAIL2[15:6]
+
 For example, a fault in result bank 1 of tile 5 sets m = 59, bit 27 of
-MBIST_FAIL1.
+MBIST_FAIL1. The march on the routed netlists of C22 and T6
+(``make cluster-march``) reads no fail bit on fault-free macros, and reads
+stuck cells injected into macros 21, 41, 59 and 79 at exactly their bits.
 
 Scan connection
 ===============
 
-The cluster has 52 scan chains, ``scan_in[n]`` to ``scan_out[n]``.
+The cluster has 52 scan chains, chain n from ``scan_in[n]`` to
+``scan_out[n]``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chains n
      - Owner
-     - Length
-   * - n = 6t + c, n = 0 to 47
+     - Length in flops
+     - Order file
+   * - 6t + c, 0 to 47
      - chain c (0 to 5) of tile t (0 to 7)
-     - at most 1,600 flops
+     - 977 for c = 0 to 4, 974 for c = 5 (T6)
+     - ``tct_tile.scan_chains.txt``
    * - 48 to 50
      - the top
-     - 1,569 flops each (run C22)
+     - 1,569 each (C22)
+     - ``tct_cluster.scan_chains.txt``
    * - 51
      - the top
-     - 1,567 flops (run C22)
+     - 1,567 (C22)
+     - ``tct_cluster.scan_chains.txt``
 
-Every chain shifts on ``clk`` at 200 MHz (5 ns). During shift,
-``test_mode`` = 1, ``scan_en`` = 1 and ``mbist_mode`` = 0 are held, and
-``rst_n`` and ``presetn`` are held at 1. The test clock mux then clocks the
-APB slave from ``clk``, and the clock gates are held open by their test
-enable, so ``pclk`` may stop. ``scan_in`` is sampled and ``scan_out`` launched
-on the rising edge of ``clk`` with 2.75 ns of the 5 ns period outside the
-cluster. The reset synchronizer flops have an asynchronous clear and are not
-on any chain. Capture (``test_mode`` = 1, ``scan_en`` = 0) is not timed at
-speed; its hold is checked by ``make capture-hold`` without the crossing
-exceptions, and the routed top of run C22 meets it by 8.4 ps at FF. The
-tile's chain lengths are given in the floorplan.
+A tile holds 5,859 flops on its chains and the top 6,274, all within the
+specification's 1,600 flops a chain. The longest chain sets the length of a
+load, 1,569 shifts. Each order file lists every chain with its ports, length
+and polarity, then its flops in shift order, the first after the scan input
+first. The scan flops have only an inverting output, so a chain inverts the
+bit at every flop, and each flop's polarity tells whether it holds the bit as
+applied at the scan input or its inverse. The cluster's file crosses each
+tile through the tile's own list and names the tile's flops under their
+instance.
 
-The top's four chains are stitched by the placed order and stay within the
-1,600 flops of the specification. No chain of the top starts or ends on a
-register of the APB slave, because the slave's port paths would then cross
-clocks. The shift simulation of the 52 chains (``make cluster-scan``) passes
-on the routed netlists of run C22 and the tile, and every scan input meets
-hold at both corners.
+Every chain shifts on ``clk`` at 200 MHz (5 ns). ``scan_in`` is sampled and
+``scan_out`` launched on the rising edge of ``clk``, with 2.75 ns of the
+period outside the cluster. The mode pins are held as follows, with
+``rst_n`` and ``presetn`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_mode``
+     - Timing
+   * - Shift
+     - 1
+     - 1
+     - 0
+     - Timed at 200 MHz (shift mode)
+   * - Capture
+     - 1
+     - 0
+     - 0
+     - Hold checked by ``make capture-hold``, setup not timed
+
+With ``test_mode`` at 1 the test clock mux clocks the APB slave from ``clk``
+and the clock gates are held open by their test enable, so every flop is
+clocked and ``pclk`` may stop. The shift simulation of the 52 chains
+(``make cluster-scan``) passes on the routed netlists of C22 and T6, with
+every listed flop shifted through and no bit wrong. Capture is not a timed
+mode. Its hold is checked without the crossing exceptions, and the routed top
+of run C22 meets it by 8.4 ps at FF over the whole mode and by 74.3 ps on the
+62 endpoints between the core and the APB slave (33.0 ps and 126.8 ps at SS).
+
+The top's four reset synchronizers (12 flops with an asynchronous clear) are
+on no chain, because the kit has no scan flop with a clear and only plain
+flops are replaced by scan flops. No chain ends on the first stage of a
+synchronizer, whose value is not settled. No chain of the top starts or ends
+on a register of the APB slave, because the slave's port paths would then
+cross clocks. Every other flop of both levels is on a chain. The macros are
+tested by the memory BIST, and the clock gates are held open by their test
+enable, so neither is on a chain.
 
 Power
 =====
 
-The cluster has one supply, ``VDD`` and ``VSS``, with no power gating.
+The cluster has one supply, ``VDD`` and ``VSS``, at 0.70 V, with no power
+gating.
 
 .. list-table::
    :header-rows: 1
@@ -274,27 +662,112 @@ The cluster has one supply, ``VDD`` and ``VSS``, with no power gating.
      - Grid
    * - Tile
      - M6 straps
-     - M1 and M2 rails, M5 straps (joined to the macros' M4 supply straps),
-       M6 straps
+     - M1 and M2 rails, M5 straps (also over the macros, where they join the
+       macros' M4 supply straps), M6 straps
    * - Cluster
-     - M9 (and M8) mesh
-     - M7 straps over the tiles where they join the tile's M6 straps, on each
-       tile column's centre line and over the top's regions, M8 and M9 mesh of
-       2 µm straps every 6.43 µm for each supply, fed at the die's bumps, VDD
-       and VSS each on a 45 µm grid offset by half a pitch (the sites are in
-       ``build/cluster/floorplan.bumps``, written by the floorplan)
+     - M9 straps of the mesh
+     - M7 straps over the tiles where they join the tile's M6 straps, on
+       each tile column's vertical centre line and over the top's regions,
+       and an M8 and M9 mesh of 2 µm straps with one of each supply every
+       6.43 µm, fed at the die's bumps
 
-The static IR drop limit of 3% per rail is shared, 1.0% to the tile and 2.0%
-to the cluster. The tile's power and the cluster's estimate are given in the
-floorplan. At the workload's activity the cluster draws about 739 mW,
-each tile counted at the 89.6 mW of its own sign-off run.
+The bump sites lie on a 45 µm grid for each supply, VSS half a pitch from
+VDD, where a supply's M8 and M9 straps cross. Runs C20 to C22 have 276 sites
+(140 VDD and 136 VSS), written by the floorplan into
+``build/cluster/floorplan.bumps``.
+
+The static IR drop limit of 3% per rail is split, 1.0% to the tile and 2.0%
+to the cluster, since the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Tile
+     - 1.0%
+     - 0.468%
+     - 0.443%
+     - T6
+   * - Cluster
+     - 2.0%
+     - 1.714%
+     - 1.395%
+     - ``cluster-full6``
+   * - Sum
+     - 3.0%
+     - 2.182%
+     - 1.839%
+     - ``make ir-sum`` on T6 and ``cluster-full6``
+
+The cluster's worst drop lies in tile 4 on VDD (12.00 mV) and in tile 3 on
+VSS (9.77 mV). The cluster's analysis takes each tile as one node joined to
+the middle of its M6 straps, and the tile's own analysis gives the drop
+inside it.
 
 The cluster's share holds only with bump pads of at least 16 µm across,
 centred on the sites. Its sign-off takes each bump as a round 16 µm pad that
-feeds the crossings of its supply's straps beneath it (five for most bumps),
-and reads 1.71% on VDD and 1.40% on VSS (run C20). With each bump as one 2 µm
-point the same grid dropped 2.23% and 2.20% (experiment E3 on run C19's
-layout), over the share. The die's bump plan must therefore give pads of that
-size at these sites, with vias from the pad to every M9 strap of its supply
-that it covers; a smaller pad, or one that lands on fewer straps, needs the
-drop worked out again.
+feeds the crossings of its supply's straps beneath it (675 VDD and 672 VSS
+source points in all). With each bump as one 2 µm point the same grid
+dropped 2.23% on VDD and 2.20% on VSS (experiment E3 on run C19's layout),
+over the share. The die's bump plan must therefore give pads of that size at
+these sites, with vias from the pad to every M9 strap of its supply that it
+covers. A smaller pad, or one that lands on fewer straps, needs the drop
+worked out again.
+
+At the activity of the testbench's workload run, sign-off's power check
+reads 739.7 mW for the cluster (``cluster-full6``), with each tile counted at
+the 89.6 mW of its own run T6. The top's own cells and wires therefore draw
+the remaining 22.8 mW, and the cluster takes about 1.06 A at 0.70 V. The
+macros' power has only their typical-only models behind it (the IR
+analysis takes 4 mW for each ``fakeram_256x64`` and 7 mW for each
+``fakeram_256x128``), so the power and the IR drop are estimates.
+
+Known limits
+============
+
+Macro models
+  The kit's ``fakeram_256x64`` and ``fakeram_256x128`` macros have no layout
+  in the PDK, so their cells are empty in the GDS. Their Liberty is a
+  typical-only model at 0.70 V and 25 C, timed at every corner with 10% of
+  OCV in place of 5%. Every figure on a macro path is therefore an estimate.
+
+DRC windows
+  Sign-off's DRC deck ran on 627 of the die's 3,132 windows in
+  ``cluster-full6``, drawn by its seed, and found them clean. Partial runs
+  with other seeds (``drc-seed2`` and ``drc-seed3``) draw other windows, and
+  a window that no run has drawn is not checked. Sign-off also does not
+  judge 687,998 markers in 17 rules that stock blocks break too. The tile's
+  DRC passes in T6.
+
+Liberty views
+  The cluster's timing views leave out the constraints' path exceptions with
+  ``-through`` or ``-to``, as the model writer warns. The paths that those
+  exceptions cover, among them those from ``rst_n`` and ``presetn`` to their
+  synchronizers' clear pins, read as single-cycle paths in them. The
+  constraints files of the hand-off keep every exception.
+
+Bump pads
+  The IR figures hold for 16 µm bump pads on the listed sites, an assumption
+  on the die's bump plan that the plan does not state.
+
+Capture
+  Capture setup is not timed. Only its hold is checked.
+
+Surviving mutants
+  Three mutants of the tile and two of the cluster survive the testbenches.
+  An exponent register bit inverted at its output cancels, because the
+  exponent clock gate ticks twice on every exponent load. The array clock
+  gate's test enable inverted only wastes power. A lost reset on a writeback
+  valid bit writes into C, which is unknown after a reset. The MBIST
+  controller's done flag of tile 1 inverted is never seen, because every tile
+  finishes each element in the same cycle. The test clock mux select stuck
+  at 1 differs only with ``test_mode`` at 1 and ``pclk`` high, and the scan
+  simulation holds ``pclk`` low.
+
+Sign-off mutant check
+  The sign-off command's mutant check can stop with "Text file busy" when it
+  runs on more than one core. CI runs it on one core.
