@@ -199,14 +199,15 @@ cluster-early: build/cluster/synth/tct_cluster.v
 # the whole sign-off: both levels from RTL to GDS, the sign-off command on each with the release bars, the
 # project's own checks of what it does not measure, and the hand-off views; outside CI. Each line runs its lanes
 # side by side: once the tile is built, its sign-off and own checks run beside the top's layout and sign-off, and
-# the top's own checks start when its layout is done; the last line reads both sign-off runs. The cell models
-# that both levels' simulations share are copied first.
+# the top's own checks start when its layout is done, with the tile's targets, which count the top's load stages
+# too; the last line reads both sign-off runs. The cell models that both levels' simulations share are copied
+# first.
 SIGNOFF_BARS ?= --release
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_CLUSTER_CORES ?= 10
 
-SIGNOFF_TILE_CHECKS := tile-scan,tile-scan-selftest,tile-march,tile-march-selftest,tile-targets,reset-check,reset-check-selftest
-SIGNOFF_CLUSTER_CHECKS := cluster-scan,cluster-scan-selftest,cluster-march,cluster-march-selftest,cluster-handoff,cluster-handoff-selftest
+SIGNOFF_TILE_CHECKS := tile-scan,tile-scan-selftest,tile-march,tile-march-selftest,reset-check,reset-check-selftest
+SIGNOFF_CLUSTER_CHECKS := tile-targets,cluster-scan,cluster-scan-selftest,cluster-march,cluster-march-selftest,cluster-handoff,cluster-handoff-selftest
 SIGNOFF_BOTH_CHECKS := flat-timing,flat-timing-selftest,capture-hold,capture-hold-selftest ir-sum,ir-sum-selftest \
   clock-figures,clock-figures-selftest handoff,handoff-selftest
 
