@@ -198,10 +198,11 @@ cluster-early: build/cluster/synth/tct_cluster.v
 
 # the whole sign-off: both levels from RTL to GDS, the sign-off command on each with the release bars, the
 # project's own checks of what it does not measure, and the hand-off views; outside CI. Each line runs its lanes
-# side by side: once the tile is built, its sign-off and own checks run beside the top's layout and sign-off, and
-# the top's own checks start when its layout is done, with the tile's targets, which count the top's load stages
-# too; the last line reads both sign-off runs. The cell models that both levels' simulations share are copied
-# first.
+# side by side. Once the tile is built, its sign-off and own checks run beside the top's layout, and the top's
+# own checks start when its layout is done, with the tile's targets, which count the top's load stages too. The
+# top's sign-off starts only after the tile's, because it reads the tile's power and its judged GDS from that run
+# when it starts. The last line reads both sign-off runs. The cell models that both levels' simulations share are
+# copied first.
 SIGNOFF_BARS ?= --release
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_CLUSTER_CORES ?= 10
@@ -222,8 +223,9 @@ cluster-signoff:
 signoff:
 	@tests/landing.sh tile-final,cluster-tile-snapshot,check-cell-models || exit 1; \
 	status=0; \
-	tests/landing.sh tile-signoff $(SIGNOFF_TILE_CHECKS) cluster-final,cluster-signoff \
-	  @cluster-final,$(SIGNOFF_CLUSTER_CHECKS) || status=1; \
+	tests/landing.sh tile-signoff $(SIGNOFF_TILE_CHECKS) cluster-final @cluster-final,$(SIGNOFF_CLUSTER_CHECKS) \
+	  || status=1; \
+	tests/landing.sh cluster-signoff || status=1; \
 	tests/landing.sh $(SIGNOFF_BOTH_CHECKS) || status=1; \
 	exit $$status
 

@@ -481,12 +481,12 @@ where both are short.
 
    * - Load
      - Power
-   * - Tile (power check of run T3)
-     - 89.5 mW
-   * - Top logic (*estimate*)
-     - 8 mW
-   * - Cluster (8 tiles and the top)
-     - 724 mW (1.03 A at 0.70 V)
+   * - Tile (power check of run T6)
+     - 89.6 mW
+   * - Top logic (cluster less eight tiles, first estimated at 8 mW)
+     - 22.8 mW
+   * - Cluster (power check of ``cluster-full6``)
+     - 739.7 mW (1.06 A at 0.70 V)
 
 The IR analysis takes 4 mW for each ``fakeram_256x64`` and 7 mW for each
 ``fakeram_256x128``. The static IR drop limit of 3% per rail is shared between
@@ -514,14 +514,14 @@ tile's ``clk`` pin earlier than to the top's own flops by that tile's own
 insertion delay, as the tile's timing view reports it (251 to 297 ps at SS
 for the routed tile), so that registers on both sides of a tile boundary see
 the clock within 30 ps. The tree is built from ``BUFx8`` to ``BUFx24`` cells
-at steps of 120 µm. Its 20 levels reach the sinks in 465 to 755 ps at SS in
-run C5. In run C17 the tiles' clock pins are reached at about 500 ps and the
-top's registers at about 858 ps, because the landing registers of the south
-tiles in the south margin are the farthest sinks from the root. With ``BUFx4`` to ``BUFx12`` at the default steps it took 29 levels,
-which left the reset ports' bound of one cycle no room.
+at steps of 120 µm. In the routed top of run C22 it reaches the top's flops
+in 609.7 to 661.0 ps at SS (mean 633.0 ps) and the tiles' clock pins in 418.2
+to 446.1 ps (``make clock-figures``). With ``BUFx4`` to ``BUFx12`` at the
+default steps it took 29 levels, which left the reset ports' bound of one
+cycle no room.
 
-The tile's tree reaches its sinks in 256 to 270 ps with 13.6 ps of skew (run
-T3). The macro clock pins are balanced with the flops. Taking the macro clock
+The tile's tree reaches its flops in 232.5 to 252.8 ps at SS and its macro
+clock pins in 240.6 to 248.4 ps (run T6, ``make clock-figures``). The macro clock pins are balanced with the flops. Taking the macro clock
 pins one buffer level up the tree, for a 30 ps lead and more hold margin at
 the macro inputs, brought them no earlier and raised the hold buffers from
 1,347 to 1,543, so the tile keeps them balanced.
