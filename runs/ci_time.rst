@@ -1,0 +1,75 @@
+CI time
+=======
+
+CI runs ``make ci`` on a clean clone: five lanes side by side, the function
+checks of both levels (lock, design, bench, coverage), the mutant checks of
+both levels on one core each, and one lane with the flow through the tile's
+placement, the equivalence proofs, the early sign-off of both levels and the
+top through placement. Earlier clones took 28.7 and 34.5 minutes (commits
+fc1e7c9 and 5d8ec6c) against an aim of 20.
+
+Two clean clones were run with ``.ci/run`` and an empty home on this
+machine, at commit dfad425 (the lanes of fc1e7c9 and 5d8ec6c, with the older
+benches) and at the release commit 7e14cf6 (three more tile bench runs and
+one more cluster run). Both ran beside other work (the load average was 9 to
+17 on 15 cores), so their times are upper bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - dfad425
+     - 7e14cf6
+   * - ``cluster-mutants`` (one core)
+     - 1,442 s
+     - 1,467 s
+   * - ``tile-mutants`` (one core)
+     - 292 s
+     - 231 s
+   * - ``tile-equiv-selftest``
+     - 62 s
+     - 72 s
+   * - ``tile-early``
+     - 51 s
+     - 69 s
+   * - ``cluster-function``
+     - 39 s
+     - 51 s
+   * - ``cluster-early``
+     - 27 s
+     - 28 s
+   * - ``tile-function``
+     - 23 s
+     - 25 s
+   * - ``tile``
+     - 23 s
+     - 24 s
+   * - ``cluster``
+     - 15 s
+     - 17 s
+   * - ``tile-equiv``
+     - 12 s
+     - 13 s
+   * - ``cluster-synth``, ``cluster-equiv-synth``, bump sources' self-test
+     - 9 s
+     - 9 s
+   * - Whole ``.ci/run``
+     - 24 min 2 s
+     - 24 min 27 s
+
+Every lane but the cluster's mutant check ends within five minutes, so that
+check is the whole of CI's time. Of its 24 minutes, about 3.5 go to reading
+the RTL, building the mutant bench and proving the unmutated model, and the
+rest to the 30 drawn mutants and the redraws (52 equivalence attempts in all),
+each of which the command first tries to prove equivalent, for up to 20 s of
+processor time, before it runs the bench. The bench runs themselves take 2.6 s
+of simulation for all twelve.
+
+The function checks of both levels and the two one-core mutant lanes already
+run side by side, so no reordering of the lanes shortens CI. The check would
+be shorter on more cores, but at more than one core the command writes each
+bench run's limiting script while other threads start processes, and a run
+can then stop with "Text file busy" (seen in CI on b9407f7). CI keeps one core
+for it, and its time stays at about 24 minutes on a loaded machine, over the
+aim of 20. No check or mutant was dropped. The time on an idle machine was
+not measured.
