@@ -116,6 +116,15 @@ $(TILE)/final/tct_tile.gds: $(TILE)/final/tct_tile.def flow/lib/gds.py
 	klayout -zz -rd def_file=$(TILE)/final/tct_tile.def -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)" -rd top=tct_tile -rd out=$@ -r flow/lib/gds.py
 
+# a picture of the routed tile with its signal and clock wires, drawn by OpenROAD from the final DEF
+.PHONY: tile-routed-picture
+
+tile-routed-picture: $(TILE)/final.png
+
+$(TILE)/final.png: $(TILE)/final/tct_tile.def flow/cluster/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_LEFS="$(TILE_LEFS)" FLOW_PICTURE_DEF=$(TILE)/final/tct_tile.def \
+	  FLOW_PICTURE=$@ openroad -no_splash -exit -threads $(THREADS) flow/cluster/picture.tcl > $(TILE)/picture.log 2>&1
+
 # a picture of the placed tile, drawn by OpenROAD from the DEF
 tile-picture: $(TILE)/place.png
 

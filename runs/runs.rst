@@ -340,3 +340,36 @@ their report.json.
      - DRC, LVS, routing, slew pass; IR 1.71% / 1.40%
      - 69.9%
      - :doc:`cluster_supply_and_slew`
+   * - R1
+     - ef90ea5
+     - both
+     - ``make signoff`` from clean: both levels to GDS; tile SIGNOFF PASS; top's sign-off FAIL (levels, record: started before the tile's run had written), so the hand-off manifest failed too; every other own check passes
+     - +52.8 / +19.0
+     - 0
+     - +10.0 / +8.4
+     - 0
+     - DRC passes at both levels
+     - 54.3% / 69.9%
+     - :doc:`release_1_0`
+   * - R2
+     - 7e14cf6
+     - both
+     - release 1.0: ``make signoff`` from clean, both whole sign-off runs SIGNOFF PASS with the release bars (29 and 30 checks), 29 of 29 targets pass
+     - +52.8 / +19.0
+     - 0
+     - +10.0 / +8.4
+     - 0
+     - DRC, LVS, routing pass; IR 0.47% / 1.71%
+     - 54.3% / 69.9%
+     - :doc:`release_1_0`
+   * - DRC draws
+     - 40a6b18
+     - both
+     - partial runs ``tile.drc-seed2``, ``tile.drc-seed3``, ``cluster.drc-seed2``, ``cluster.drc-seed3`` on the layouts of T6 and C22
+     -
+     -
+     -
+     -
+     - no judged marker in any draw
+     -
+     - :doc:`drc_draws`
