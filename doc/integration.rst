@@ -12,7 +12,10 @@ on the south edge. Ports, registers and their behaviour are given in the
 port and register reference, and sizes in the floorplan.
 
 The figures here come from the tile of run T6 and the top of run C22 with
-its whole sign-off run ``cluster-full6``, unless another run is named. Timing
+its whole sign-off run ``cluster-full6``, unless another run is named. The
+release run R2 (release 1.0, commit 7e14cf6) rebuilt both levels to the same
+layouts, byte for byte, and its sign-off runs and own checks give the same
+figures. Timing
 is closed at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV, 30 ps of
 setup and 8 ps of hold uncertainty.
 
@@ -124,8 +127,18 @@ Each view is read back as follows.
    * - Manifest
      - Every expected file must be present and not empty.
 
-``make handoff-selftest`` feeds the read-back a timing view cut off inside
-its cell and a cluster GDS without the tile's cell, and each must be refused.
+``make handoff-selftest`` feeds the read-back eleven bad inputs, among them a
+timing view cut off inside its cell, a cluster GDS without the tile's cell,
+an exception without its reason, a constraints file that sources another and
+cut or forked scan chains, and each must be refused.
+
+In the release run R2, ``make handoff`` wrote and read back every view of
+both levels in 353 s. The tile's views linked at the eight instances of the
+cluster's netlist at each corner, the final netlists with their parasitics
+and constraints gave the sign-off slacks (tile +52.8 ps setup at SS and
++10.0 ps hold at FF, cluster +19.0 ps and +8.4 ps), no supply pin was off its
+supply, the cluster's GDS held eight instances of ``tct_tile``, and both
+manifests name commit 7e14cf6 and a sign-off run that passed.
 ``make cluster-handoff`` writes the cluster's abstract and timing views alone
 into ``build/cluster/handoff``, and its self-test lowers the notch in the
 floorplan's figures so that the abstract must be refused. The routed top of
@@ -736,12 +749,13 @@ Macro models
   OCV in place of 5%. Every figure on a macro path is therefore an estimate.
 
 DRC windows
-  Sign-off's DRC deck ran on 627 of the die's 3,132 windows in
-  ``cluster-full6``, drawn by its seed, and found them clean. Partial runs
-  with other seeds (``drc-seed2`` and ``drc-seed3``) draw other windows, and
-  a window that no run has drawn is not checked. Sign-off also does not
-  judge 687,998 markers in 17 rules that stock blocks break too. The tile's
-  DRC passes in T6.
+  Sign-off's DRC deck runs on a sample of windows of about 10 µm, drawn by
+  its seed and weighted towards dense windows: 627 of the cluster's 3,132
+  and 52 of the tile's 256. Two more draws of each level (seeds 2 and 3)
+  were clean as well, and the three draws together cover 104 windows of the
+  tile and at least 1,195 of the cluster. A window that no draw has taken is
+  not checked. Sign-off also does not judge 687,998 markers in 17 rules that
+  stock blocks break too.
 
 Liberty views
   The cluster's timing views leave out the constraints' path exceptions with
@@ -758,15 +772,11 @@ Capture
   Capture setup is not timed. Only its hold is checked.
 
 Surviving mutants
-  Three mutants of the tile and two of the cluster survive the testbenches.
-  An exponent register bit inverted at its output cancels, because the
-  exponent clock gate ticks twice on every exponent load. The array clock
-  gate's test enable inverted only wastes power. A lost reset on a writeback
-  valid bit writes into C, which is unknown after a reset. The MBIST
-  controller's done flag of tile 1 inverted is never seen, because every tile
-  finishes each element in the same cycle. The test clock mux select stuck
-  at 1 differs only with ``test_mode`` at 1 and ``pclk`` high, and the scan
-  simulation holds ``pclk`` low.
+  One mutant of the tile and one of the cluster survive the testbenches. The
+  array clock gate's test enable inverted moves only the array clock's idle
+  edges and shows on no port. The MBIST controller's done flag of tile 1
+  inverted is never seen, because every tile finishes each element in the
+  same cycle. The tried inputs are recorded with the mutant runs.
 
 Sign-off mutant check
   The sign-off command's mutant check can stop with "Text file busy" when it
