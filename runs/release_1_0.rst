@@ -102,8 +102,9 @@ The lock, size and goals checks are part of both whole runs and pass: the
 copied limits hold the tile's outline to 25,480 µm² and the cluster's to
 303,824 µm², and synthesis to 54,000 and 24,000 cells.
 
-The sign-off command refuses ``--record`` together with ``--release``,
-because a release compares its figures with the record. Both runs' record
+The sign-off command refuses ``--record`` together with ``--release`` ("CI
+and releases compare figures with the record; write it in a run of your
+own"), so R2 ran with ``--release`` alone. Both runs' record
 checks passed (17 of 17 and 21 of 21 figures within their tolerance of
 ``runs/signoff.csv``), so that file, written by the record runs of T6 and
 ``cluster-full6``, stands unchanged for the release.
