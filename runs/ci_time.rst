@@ -71,5 +71,10 @@ be shorter on more cores, but at more than one core the command writes each
 bench run's limiting script while other threads start processes, and a run
 can then stop with "Text file busy" (seen in CI on b9407f7). CI keeps one core
 for it, and its time stays at about 24 minutes on a loaded machine, over the
-aim of 20. No check or mutant was dropped. The time on an idle machine was
-not measured.
+aim of 20. No check or mutant was dropped.
+
+A third clean clone, at commit 1566cf7 (the release commit with records and
+documents added), ran with nothing else on the machine after its first five
+minutes (load average 1 to 2): 23 min 24 s in all, ``cluster-mutants``
+1,404 s and ``tile-mutants`` 199 s. So the load explains little of the time,
+and the one-core mutant check stays over the aim on an idle machine too.

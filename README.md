@@ -116,8 +116,8 @@ OCV 87.6 ps.
 
 What stays open:
 
-- CI takes about 24 minutes against an aim of 20 (24 min 27 s at 7e14cf6 on a loaded machine,
-  `runs/ci_time.rst`). The cluster's mutant check on one core is the whole of it, and more cores meet the
+- CI takes about 24 minutes against an aim of 20 (24 min 27 s at 7e14cf6 beside other work, 23 min 24 s at
+  1566cf7 alone, `runs/ci_time.rst`). The cluster's mutant check on one core is the whole of it, and more cores meet the
   command's race named above.
 - The IR figure holds for 16 µm bump pads, an assumption on the die's bump plan that the plan does not state.
 - Sign-off does not judge 687,998 DRC markers in 17 rules that stock blocks break too. Its DRC runs on a sample
