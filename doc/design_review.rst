@@ -6,7 +6,9 @@ Each row is a fault shown by a worked case against the design plan before
 design work, with the fix that the specification now carries. DR-1 to DR-13
 come from the review of the first plan and DR-14 to DR-17 from a second
 review of the revised plan. DR-18 was found by the cluster testbench during
-the first full pass. Runs named here are runs of the cluster
+the first full pass. DR-19 to DR-27 come from a review of the memory test
+refusal of release 1.1, made on its interface text before the change was
+written. Runs named here are runs of the cluster
 testbench unless they are marked as tile runs. Every named testbench run
 passes at the latest functional sign-off of its level. A check marked
 planned does not exist yet.
@@ -206,3 +208,86 @@ planned does not exist yet.
      - fixed (document)
      - cluster bench, APB access length check in every run (at least 5
        cycles, exactly 5 after two idle cycles)
+   * - DR-19
+     - ``mbist_mode`` has no timing against ``clk`` (a test port, held by case
+       analysis), yet the refusal depends on the cycle in which it is seen. A
+       late arrival at some of the 16 slice copies of ``op_ready`` tears a
+       line: 16 bits of the next line are lost while the router stop counts
+       it as taken.
+     - serious
+     - One two-stage synchronizer at the notch feeds every register of the
+       router that reads ``mbist_mode``, and the cycles of the memory test
+       section count from its output.
+     - fixed
+     - equivalence of the routed top with the patched RTL (the synchronizer
+       is in it); cluster bench, memory test checks, which count op_ready's
+       cycles from the synchronized copy
+   * - DR-20
+     - A header held across the test: the text allowed three readings of the
+       cycle in which it is decided and of ``op_ready`` after the fall, two
+       of which lose a line.
+     - serious
+     - A held header is decided from cycle F + 1, as one that waited for
+       credits, and ``op_ready`` is 0 until then. A held payload line goes
+       out in cycle F + 1.
+     - fixed
+     - cluster bench, memory test checks: ``op_ready`` in every cycle after
+       the fall, with a header and with payload held
+   * - DR-21
+     - The host's rule (raise ``mbist_mode`` only while TILE_STATE busy is 0)
+       forbids the interrupted LOAD that the text allows, and busy 0 does not
+       show that a STEP sent before has finished.
+     - serious
+     - The host drains every tile that ran a STEP and raises ``mbist_mode``
+       after the last beat (``res_last``) of each. LOAD lines may go on.
+     - fixed (document)
+     - cluster bench, mbist runs, which follow the rule
+   * - DR-22
+     - An MBIST start written before ``mbist_mode`` reaches the controller is
+       ignored and leaves done and the fail bits of the previous run, which
+       the host reads as a pass.
+     - serious
+     - The host reads MBIST after its start write and writes start again
+       until running reads 1. The behaviour is that of release 1.0 and the
+       RTL of the controller is unchanged.
+     - fixed (document)
+     - none: the bench raises ``mbist_mode`` long before its start write
+   * - DR-23
+     - The refusal window was given as from the cycle after the rise to the
+       cycle after the fall in one place and as R + 1 to F in another.
+     - minor
+     - R + 1 to F everywhere.
+     - fixed (document)
+     - cluster bench, memory test checks
+   * - DR-24
+     - A header due to be decided in the cycle in which the test starts: the
+       specification (decisions held from frozen, one cycle late) and the
+       interface (none decided from cycle R) disagreed.
+     - minor
+     - Decisions are held from cycle R, by the synchronized copy and frozen
+       together, in the RTL and both texts.
+     - fixed
+     - equivalence with the patched RTL; no bench run offers a header two
+       cycles before cycle R on purpose
+   * - DR-25
+     - ``rst_n`` released shortly before the fall: the text said ``op_ready``
+       returns at the fall, the reset rules say 7 or 8 edges after the reset.
+     - minor
+     - ``op_ready`` returns at the later of the two.
+     - fixed (document)
+     - none
+   * - DR-26
+     - The ID register's reset value still showed version 0x01.
+     - minor
+     - 0x7C7A0284.
+     - fixed (document)
+     - cluster bench, ID version read
+   * - DR-27
+     - An interrupted exponent LOAD was called undefined, though its lines
+       go to registers, and "lines may arrive at any time" read as covering
+       the other test ports too.
+     - minor
+     - An exponent LOAD completes normally across a test, and the sentence
+       is limited to memory test.
+     - fixed (document)
+     - none

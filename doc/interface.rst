@@ -44,7 +44,7 @@ hold enable driven by ``res_ready``.
      - 1
      - ``clk``
      - notch, south inner edge
-     - The cluster takes the line at this edge
+     - The cluster takes the line at this edge. 0 during memory test
    * - ``op_head``
      - in
      - 1
@@ -156,9 +156,10 @@ hold enable driven by ``res_ready``.
    * - ``mbist_mode``
      - in
      - 1
-     - static
+     - ``clk``
      - south
-     - Collars select the BIST side
+     - Memory test mode. Collars select the BIST side and the operand port
+       refuses lines
    * - ``scan_in``
      - in
      - 52
@@ -182,6 +183,50 @@ depend on ``op_valid``, and the cluster places no rule on the line while
 taken, and stays 0 while the header waits for credits, while CONTROL.enable
 is 0, while the router fills a short LOAD with zero lines, and at once while
 ``rst_n`` is 0.
+
+Memory test
+-----------
+
+The operand port refuses lines during memory test, so that the die's router
+stop may go on offering them. ``mbist_mode`` has no timing against ``clk``.
+It passes a two-stage synchronizer at the notch, whose output is called
+testing here. If ``mbist_mode`` changes in cycle X and meets setup at the edge
+that ends it, testing changes in cycle X + 2, else in cycle X + 3. Let testing
+rise in cycle R and fall in cycle F, each cycle ending with its rising edge of
+``clk``.
+
+* ``op_ready`` is 0 from cycle R + 1 to cycle F, both included. It is a
+  register, so in cycle R it still has its usual value, and a line offered in
+  cycle R with ``op_ready`` at 1 is taken.
+* From cycle R + 1 to cycle F the router holds the line in its port register.
+  A payload line is not forwarded, no zero line fills a short LOAD, and no
+  ERROR bit, command credit or step count changes by a line. From cycle R to
+  cycle F no header is decided. Credits that tiles return are still counted.
+* From cycle F + 1 the router goes on where it stopped. A held payload line
+  goes to its tiles in cycle F + 1, and ``op_ready`` follows its usual rules
+  in that cycle, so it can be 1. A held header is decided from cycle F + 1 on,
+  as one that waited for credits, so ``op_ready`` is 0 in cycle F + 1 and stays
+  0 until the header is decided. A line offered in cycle F is not taken.
+
+The last STEP or DRAIN that the host sends before a test must be a DRAIN of
+every tile that has run a STEP since its last DRAIN, and the host raises
+``mbist_mode`` only after it has received the beat with ``res_last`` of each
+of them. It sends no STEP or DRAIN until it has lowered ``mbist_mode`` again.
+LOAD headers and payload, NOPs and any other lines may be offered at any time.
+A LOAD of A or B may be interrupted, and continues with its next payload line
+after the test, but the set's contents are then not defined. An exponent LOAD
+writes registers and completes normally across a test. A test leaves the
+operand and result banks as the march left them, which is every word 0 after a
+complete March C- without faults. Exponents and the stored ``e_out`` keep their
+values.
+
+The MBIST controller reads ``mbist_mode`` as well, and ignores a start while it
+sees 0. A start written before ``mbist_mode`` has reached it leaves done and the
+fail bits of the previous run, so the host reads MBIST after its start write
+and writes start again until running reads 1.
+
+Release 1.0 (ID version 0x01) does not refuse lines, and there the host must
+send none while ``mbist_mode`` is 1.
 
 Result stream
 -------------
@@ -220,7 +265,9 @@ Test ports
 ----------
 
 ``test_mode``, ``scan_en`` and ``mbist_mode`` select the mode (see the
-specification) and change only while the cluster is idle. Scan chain n of the
+specification). ``test_mode`` and ``scan_en`` change only while the cluster
+is idle. ``mbist_mode`` is sampled by registers on ``clk`` at the notch and
+follows the rules of the memory test section above. Scan chain n of the
 cluster runs from ``scan_in[n]`` to ``scan_out[n]``. Chain n = 6t + c, for n
 below 48, is chain c of tile t, and chains 48 to 51 belong to the top.
 
@@ -355,7 +402,7 @@ only, so ``presetn`` leaves CONTROL and ERROR unchanged.
    * - 0x000
      - ID
      - RO
-     - 0x7C7A0184 at ``COLS`` = 4
+     - 0x7C7A0284 at ``COLS`` = 4
    * - 0x004
      - CONTROL
      - RW
@@ -405,8 +452,9 @@ only, so ``presetn`` leaves CONTROL and ERROR unchanged.
    * - [15:8]
      - version
      - RO
-     - 0x01
-     - Design version
+     - 0x02
+     - Design version. 0x02 refuses operand lines during memory test, 0x01
+       (release 1.0) does not
    * - [7:4]
      - tiles
      - RO
@@ -651,6 +699,30 @@ resource, or says that their order is free.
        effect at most once, and whether it does is free.
    * - APB access in the first cycle after ``presetn`` rises
      - Completes normally.
-   * - Operand lines with ``mbist_mode`` = 1, or any other mode change while
-       busy
+   * - Operand lines during memory test
+     - Refused from cycle R + 1 to cycle F (see Memory test). No ERROR bit,
+       credit, step count or bank changes by them.
+   * - A line offered in cycle R
+     - Taken if ``op_ready`` is 1, held in the port register, and handled in
+       cycle F + 1 as the memory test section says.
+   * - A LOAD in progress when testing rises
+     - Stops between two lines and continues with the next payload line after
+       the test. For a LOAD of A or B the lines written before the test are
+       overwritten by the march, and a line still on its way to the banks when
+       ``mbist_mode`` rises can be dropped at the collars, so the set's contents
+       are not defined. An exponent LOAD completes normally.
+   * - A header in the port register in cycle R
+     - Held, not decided, and decided from cycle F + 1 on.
+   * - A STEP or DRAIN running, or decided, when ``mbist_mode`` rises
+     - Not allowed. The tile reads and writes banks that the collars hold on
+       the BIST side, so C and the result beats are not defined. Credits and
+       step counts return as usual.
+   * - ``rst_n`` asserted during memory test
+     - Resets the router, which drops what it holds, and stops a run as
+       described above. ``op_ready`` is 0 while ``rst_n`` is 0, and returns at
+       the later of cycle F + 1 and its return after the reset.
+   * - ``presetn`` asserted during memory test
+     - Affects the APB side only. The run and the refusal go on.
+   * - ``test_mode`` or ``scan_en`` changed while busy, or ``mbist_mode``
+       with ``test_mode`` or ``scan_en``
      - Not allowed. The outcome is not defined.

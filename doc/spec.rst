@@ -792,9 +792,12 @@ Both resets
 Modes
 =====
 
-The mode is set by three ports, which are held by case analysis in timing and
-change only while the cluster is idle (no stream traffic, every tile idle, no
-MBIST run).
+The mode is set by three ports, which are held by case analysis in timing.
+``test_mode`` and ``scan_en`` change only while the cluster is idle (no stream
+traffic, every tile idle, no MBIST run). ``mbist_mode`` rises only after the
+host has drained every tile that ran a STEP, and the host sends no STEP or
+DRAIN until it has fallen. Operand lines may arrive during memory test,
+because the operand port refuses them (release 1.1, ID version 0x02).
 
 .. list-table::
    :header-rows: 1
@@ -825,9 +828,18 @@ MBIST run).
      - 5.0 ns
      - Scan shift. The APB slave is clocked from ``clk``.
 
-The host must not send operand lines while ``mbist_mode`` is 1, because the
-collars then disconnect the banks from the load unit and the array. Capture
-(``test_mode`` = 1, ``scan_en`` = 0) is not a timed mode. Its hold paths,
+The collars disconnect the banks from the load unit and the array while
+``mbist_mode`` is 1, so a line that reached a tile then would advance the load
+unit's pointers with no write behind them. The router therefore takes
+``mbist_mode`` through a two-stage synchronizer at the notch, because the port
+has no timing against ``clk``. Its ready register is loaded with 0 while the
+synchronized copy is 1, and a register named frozen, the copy one cycle late,
+holds every decision of the router on the line in its port register. A line
+taken in the cycle in which the copy rises waits there, and nothing reaches a
+tile, changes a count or sets an ERROR bit until frozen has fallen. The cycles
+are given in the interface's memory test section.
+
+Capture (``test_mode`` = 1, ``scan_en`` = 0) is not a timed mode. Its hold paths,
 those between the core and the APB slave among them, are checked on the
 routed top by the capture hold check (``make capture-hold``) at both corners
 and without the exceptions of the clock crossings. The routed top of run C22
