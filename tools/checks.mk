@@ -20,8 +20,13 @@ TILE_NETLIST ?= $(TILE)/final/tct_tile.v
 TILE_CHAINS ?= $(TILE)/scan_chains.txt
 CLUSTER_NETLIST ?= build/cluster/final/tct_cluster.v
 CLUSTER_CHAINS ?= build/cluster/scan_chains.txt
-MACRO_MODELS := tb/tct_fault_pkg.sv tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
-RTL_BENCH_FILES = $(filter-out model/% tb/tct_%_tb.sv,$(shell cat tb/$(1).f))
+
+# rtl, benches and models from the copies of rtl/, tb/ and model/ in SIM_SOURCE_DIR where it is set
+SIM_SOURCE_DIR ?=
+sim_source = $(if $(SIM_SOURCE_DIR),$(addprefix $(SIM_SOURCE_DIR)/,$(1)),$(1))
+
+MACRO_MODELS := $(call sim_source,tb/tct_fault_pkg.sv tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v)
+RTL_BENCH_FILES = $(call sim_source,$(filter-out model/% tb/tct_%_tb.sv,$(shell cat $(call sim_source,tb/$(1).f))))
 
 .PHONY: tile-scan tile-scan-selftest cluster-scan cluster-scan-selftest reset-check reset-check-selftest tile-march \
   tile-march-selftest cluster-march cluster-march-selftest
@@ -31,10 +36,12 @@ define need_file
 endef
 
 # scan shift through the six chains of the routed tile, lengths from its chain list
+TILE_SCAN_FILES = $(call sim_source,tb/tct_scan_shift.sv tb/tct_tile_scan_tb.sv) $(MACRO_MODELS) $(1)
+
 tile-scan: $(CHECKS)/cells/models.f
 	$(call need_file,$(TILE_NETLIST))
 	$(call need_file,$(TILE_CHAINS))
-	@$(call sim_list,$(CHECKS)/scan/tile.f,tb/tct_scan_shift.sv tb/tct_tile_scan_tb.sv $(MACRO_MODELS) $(TILE_NETLIST))
+	@$(call sim_list,$(CHECKS)/scan/tile.f,$(call TILE_SCAN_FILES,$(TILE_NETLIST)))
 	@$(call sim_check,$(CHECKS)/scan/tile.f,tct_tile_scan_tb,$(CHECKS)/scan/tile.log,+chain_list=$(TILE_CHAINS)) \
 	  || { grep ERROR $(CHECKS)/scan/tile.log | head; exit 1; }
 	@grep '^chain' $(CHECKS)/scan/tile.log
@@ -44,11 +51,12 @@ tile-scan-selftest: $(CHECKS)/cells/models.f
 	$(call need_file,$(TILE_NETLIST))
 	@mkdir -p $(CHECKS)/scan
 	@python3 tests/cases/netlist/edit_netlist.py cut_scan $(TILE_NETLIST) $(CHECKS)/scan/cut.v
-	@$(call sim_list,$(CHECKS)/scan/cut.f,tb/tct_scan_shift.sv tb/tct_tile_scan_tb.sv $(MACRO_MODELS) $(CHECKS)/scan/cut.v)
+	@$(call sim_list,$(CHECKS)/scan/cut.f,$(call TILE_SCAN_FILES,$(CHECKS)/scan/cut.v))
 	@$(call sim_fails,$(CHECKS)/scan/cut.f,tct_tile_scan_tb,$(CHECKS)/scan/cut.log,+chain_list=$(TILE_CHAINS),flops measured)
 
 # the 52 chains of the routed top: chain 6t + c is chain c of tile t, and the top's own chains take 48 to 51
-CLUSTER_SCAN_FILES = rtl/tct_pkg.sv tb/tct_scan_shift.sv tb/tct_cluster_scan_tb.sv $(MACRO_MODELS) $(TILE_NETLIST) $(1)
+CLUSTER_SCAN_FILES = $(call sim_source,rtl/tct_pkg.sv tb/tct_scan_shift.sv tb/tct_cluster_scan_tb.sv) $(MACRO_MODELS) \
+  $(TILE_NETLIST) $(1)
 
 define cluster_chain_list
 	$(call need_file,$(TILE_CHAINS))
@@ -93,9 +101,9 @@ cluster-scan-selftest: $(CHECKS)/cells/models.f
 # control outputs known once reset has acted: rtl of both levels and the routed tile
 reset-check: $(CHECKS)/cells/models.f
 	$(call need_file,$(TILE_NETLIST))
-	@$(call sim_list,$(CHECKS)/reset/tile_rtl.f,$(call RTL_BENCH_FILES,tile) tb/tct_tile_reset_tb.sv)
-	@$(call sim_list,$(CHECKS)/reset/cluster_rtl.f,$(call RTL_BENCH_FILES,cluster) tb/tct_cluster_reset_tb.sv)
-	@$(call sim_list,$(CHECKS)/reset/tile_netlist.f,$(MACRO_MODELS) $(TILE_NETLIST) tb/tct_tile_reset_tb.sv)
+	@$(call sim_list,$(CHECKS)/reset/tile_rtl.f,$(call RTL_BENCH_FILES,tile) $(call sim_source,tb/tct_tile_reset_tb.sv))
+	@$(call sim_list,$(CHECKS)/reset/cluster_rtl.f,$(call RTL_BENCH_FILES,cluster) $(call sim_source,tb/tct_cluster_reset_tb.sv))
+	@$(call sim_list,$(CHECKS)/reset/tile_netlist.f,$(MACRO_MODELS) $(TILE_NETLIST) $(call sim_source,tb/tct_tile_reset_tb.sv))
 	@for run in tile_rtl:tct_tile_reset_tb cluster_rtl:tct_cluster_reset_tb tile_netlist:tct_tile_reset_tb; do \
 	  name=$${run%%:*}; top=$${run##*:}; \
 	  if $(call sim_check,$(CHECKS)/reset/$$name.f,$$top,$(CHECKS)/reset/$$name.log,); then \
@@ -105,18 +113,19 @@ reset-check: $(CHECKS)/cells/models.f
 
 # one reset taken out of a copy of the rtl at each level
 reset-check-selftest: $(CHECKS)/cells/models.f
-	@$(call sim_list,$(CHECKS)/reset/tile_rtl.f,$(call RTL_BENCH_FILES,tile) tb/tct_tile_reset_tb.sv)
-	@$(call sim_list,$(CHECKS)/reset/cluster_rtl.f,$(call RTL_BENCH_FILES,cluster) tb/tct_cluster_reset_tb.sv)
+	@$(call sim_list,$(CHECKS)/reset/tile_rtl.f,$(call RTL_BENCH_FILES,tile) $(call sim_source,tb/tct_tile_reset_tb.sv))
+	@$(call sim_list,$(CHECKS)/reset/cluster_rtl.f,$(call RTL_BENCH_FILES,cluster) $(call sim_source,tb/tct_cluster_reset_tb.sv))
 	@rm -rf $(CHECKS)/reset/case_tile $(CHECKS)/reset/case_cluster
 	@python3 tests/cases/reset_check/drop_reset.py $(CHECKS)/reset/tile_rtl.f $(CHECKS)/reset/case_tile \
-	  rtl/tct_controller.sv count_q
+	  $(call sim_source,rtl/tct_controller.sv) count_q
 	@$(call sim_fails,$(CHECKS)/reset/case_tile/rtl.f,tct_tile_reset_tb,$(CHECKS)/reset/case_tile.log,,^ERROR)
 	@python3 tests/cases/reset_check/drop_reset.py $(CHECKS)/reset/cluster_rtl.f $(CHECKS)/reset/case_cluster \
-	  rtl/tct_router.sv op_ready
+	  $(call sim_source,rtl/tct_router.sv) op_ready
 	@$(call sim_fails,$(CHECKS)/reset/case_cluster/rtl.f,tct_cluster_reset_tb,$(CHECKS)/reset/case_cluster.log,,^ERROR)
 
 # the tile bench's march run on the routed tile, with a stuck cell in one operand and one result bank
-TILE_MARCH_FILES = rtl/tct_pkg.sv model/tct_model_pkg.sv $(MACRO_MODELS) $(1) tb/tct_tile_tb.sv
+TILE_MARCH_FILES = $(call sim_source,rtl/tct_pkg.sv model/tct_model_pkg.sv) $(MACRO_MODELS) $(1) \
+  $(call sim_source,tb/tct_tile_tb.sv)
 
 tile-march: $(CHECKS)/cells/models.f
 	$(call need_file,$(TILE_NETLIST))
@@ -137,7 +146,8 @@ tile-march-selftest: $(CHECKS)/cells/models.f
 
 # the cluster bench's march runs on the routed top with the routed tiles; seed 1 sticks both of its cells at 1
 # and seed 3 both at 0
-CLUSTER_MARCH_FILES = rtl/tct_pkg.sv model/tct_model_pkg.sv $(MACRO_MODELS) $(TILE_NETLIST) $(1) tb/tct_cluster_tb.sv
+CLUSTER_MARCH_FILES = $(call sim_source,rtl/tct_pkg.sv model/tct_model_pkg.sv) $(MACRO_MODELS) $(TILE_NETLIST) $(1) \
+  $(call sim_source,tb/tct_cluster_tb.sv)
 
 cluster-march: $(CHECKS)/cells/models.f
 	$(call need_file,$(CLUSTER_NETLIST))

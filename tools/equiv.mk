@@ -39,4 +39,17 @@ tile-equiv-selftest: build/tile/synth/tct_tile.v build/tile/place.odb
 cluster-equiv-selftest: build/cluster/synth/tct_cluster.v
 	$(call equiv_selftest,cluster_synth,$<,designs/cluster.json,none,tct_tile)
 
+# release 1.1: the changed top's final netlist against the synthesis of the patched rtl, register by register, and
+# the same proof on a copy with one gate changed, which must end unequal
+.PHONY: eco1-equiv eco1-equiv-selftest
+
+eco1-equiv eco1-equiv-selftest: export EQUIV_REFERENCE = build/cluster_eco1/synth/tct_cluster.v
+
+eco1-equiv: build/cluster_eco1/final/tct_cluster.def
+	$(EQUIV_RUN) designs/cluster_eco1.json build/cluster_eco1/final/tct_cluster.v $(EQUIV)/eco1_final none $(THREADS) \
+	  tct_tile
+
+eco1-equiv-selftest: build/cluster_eco1/final/tct_cluster.def
+	$(call equiv_selftest,eco1_final,build/cluster_eco1/final/tct_cluster.v,designs/cluster_eco1.json,none,tct_tile)
+
 .DEFAULT_GOAL := $(equiv_goal)

@@ -1,4 +1,5 @@
 # tclsh tools/equiv.tcl DESIGN_JSON NETLIST WORK_DIR STAGES|none THREADS [BOX..]
+# with EQUIV_REFERENCE set to a netlist, that netlist is the golden in place of the rtl, register by register
 package require json
 
 lassign $argv design_json netlist work_dir stages threads
@@ -51,25 +52,35 @@ if {[catch {exec gatesyn ref {*}$ref_args {*}$rtl_files >& $work_dir/ref.log}]} 
   exit 5
 }
 
-# netlist copy without the scan outputs and without the tap cells, which have no pins and no model
-set channel [open $netlist]
-set text [read $channel]
-close $channel
-set header_end [string first ");" $text]
-set header [string range $text 0 $header_end]
-if {[regsub ",\\s*$scan_out\\M" $header {} header] != 1} {
-  puts stderr "$netlist: no port $scan_out after the first in the header of $top"
-  exit 5
+# netlist copies without the scan outputs and without the tap cells, which have no pins and no model
+proc copy_netlist {netlist copy} {
+  global scan_out top
+  set channel [open $netlist]
+  set text [read $channel]
+  close $channel
+  set header_end [string first ");" $text]
+  set header [string range $text 0 $header_end]
+  if {[regsub ",\\s*$scan_out\\M" $header {} header] != 1} {
+    puts stderr "$netlist: no port $scan_out after the first in the header of $top"
+    exit 5
+  }
+  set text $header[string range $text [expr {$header_end + 1}] end]
+  if {[regsub -line "^(\\s*)output (wire )?(\\\[\\d+:\\d+\\\] )?$scan_out;" $text "\\1wire \\3$scan_out;" text] != 1} {
+    puts stderr "$netlist: no output declaration of $scan_out"
+    exit 5
+  }
+  set taps [regsub -all -line {^\s*TAPCELL_\w+ \S+ \(\);\n} $text {} text]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $taps
 }
-set text $header[string range $text [expr {$header_end + 1}] end]
-if {[regsub -line "^(\\s*)output (\\\[\\d+:\\d+\\\] )?$scan_out;" $text "\\1wire \\2$scan_out;" text] != 1} {
-  puts stderr "$netlist: no output declaration of $scan_out"
-  exit 5
+set taps [copy_netlist $netlist $work_dir/in/net.v]
+set golden rtl
+if {[info exists ::env(EQUIV_REFERENCE)]} {
+  copy_netlist $::env(EQUIV_REFERENCE) $work_dir/in/ref.v
+  set golden [file tail $::env(EQUIV_REFERENCE)]
 }
-set taps [regsub -all -line {^\s*TAPCELL_\w+ \S+ \(\);\n} $text {} text]
-set channel [open $work_dir/in/net.v w]
-puts -nonewline $channel $text
-close $channel
 
 # job
 set quoted [lmap lib $libs {string cat ' $lib '}]
@@ -81,9 +92,14 @@ puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[join $quoted {, }]\]"
 
-# registers are free: synthesis drops those that are constant or unread, so no pairing by name is complete
-puts $job "mode: replace"
-puts $job "golden_x: free"
+# against the rtl registers are free: synthesis drops those that are constant or unread, so no pairing by name
+# is complete. Against a netlist every register has its partner.
+if {$golden eq "rtl"} {
+  puts $job "mode: replace"
+  puts $job "golden_x: free"
+} else {
+  puts $job "registers: paired"
+}
 puts $job "coarse_cells: true"
 puts $job "clock: \[[join [lmap clock $clocks {string cat ' $clock '}] {, }]\]"
 if {[llength $clocks] > 1} {
@@ -126,7 +142,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-puts "$top: [file tail $netlist] against the rtl, exit $status after $seconds s ($taps tap cells left out)"
+puts "$top: [file tail $netlist] against the $golden, exit $status after $seconds s ($taps tap cells left out)"
 puts "  $verdict"
 puts "  $work_dir"
 exit $status
