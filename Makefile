@@ -205,23 +205,23 @@ cluster-early: build/cluster/synth/tct_cluster.v
 	signoff run signoff/cluster.toml --early build/cluster/synth/tct_cluster.v
 
 
-# the whole sign-off: both levels from RTL to GDS, the sign-off command on each with the release bars, the
-# project's own checks of what it does not measure, and the hand-off views; outside CI. Each line runs its lanes
-# side by side. Once the tile is built, its sign-off and own checks run beside the top's layout, and the top's
-# own checks start when its layout is done, with the tile's targets, which count the top's load stages too. The
-# top's sign-off starts only after the tile's, because it reads the tile's power and its judged GDS from that run
-# when it starts. The last line reads both sign-off runs. The cell models that both levels' simulations share are
-# copied first.
+# the whole sign-off of release 1.1, outside CI: both levels of release 1.0 from RTL to GDS, the change on the
+# routed top with its proof, the sign-off command on the tile and on the changed top with the release bars, the
+# project's own checks and the hand-off views. Each line runs its lanes side by side. The changed top's checks run
+# one after another, because each writes the patched sources' stamp anew. Its sign-off starts after the tile's,
+# whose power and judged GDS it reads when it starts. The release top's own sign-off (cluster-signoff) is left out.
 SIGNOFF_BARS ?= --release
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_CLUSTER_CORES ?= 10
 
-SIGNOFF_TILE_CHECKS := tile-scan,tile-scan-selftest,tile-march,tile-march-selftest,reset-check,reset-check-selftest
-SIGNOFF_CLUSTER_CHECKS := tile-targets,cluster-scan,cluster-scan-selftest,cluster-march,cluster-march-selftest,cluster-handoff,cluster-handoff-selftest
-SIGNOFF_BOTH_CHECKS := flat-timing,flat-timing-selftest,capture-hold,capture-hold-selftest ir-sum,ir-sum-selftest \
-  clock-figures,clock-figures-selftest handoff,handoff-selftest
+SIGNOFF_TILE_CHECKS := tile-scan,tile-scan-selftest,tile-march,tile-march-selftest
+SIGNOFF_ECO1_PROOF := eco1-equiv,eco1-equiv-selftest
+SIGNOFF_ECO1_CHECKS := eco1-scan,eco1-scan-selftest,eco1-march,eco1-march-selftest,eco1-reset-check,eco1-reset-check-selftest
+SIGNOFF_ECO1_VIEWS := eco1-cluster-handoff,eco1-cluster-handoff-selftest
+SIGNOFF_BOTH_CHECKS := eco1-flat-timing,eco1-flat-timing-selftest,eco1-capture-hold,eco1-capture-hold-selftest \
+  eco1-ir-sum,eco1-ir-sum-selftest eco1-clock-figures,eco1-clock-figures-selftest handoff,handoff-selftest
 
-.PHONY: tile-signoff cluster-signoff
+.PHONY: tile-signoff cluster-signoff eco1-signoff
 
 tile-signoff:
 	signoff run signoff/tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_BARS)
@@ -229,23 +229,26 @@ tile-signoff:
 cluster-signoff:
 	signoff run signoff/cluster.toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
 
+eco1-signoff:
+	signoff run signoff/cluster_eco1.toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
+
 signoff:
 	@tests/landing.sh tile-final,cluster-tile-snapshot,check-cell-models || exit 1; \
 	status=0; \
-	tests/landing.sh tile-signoff $(SIGNOFF_TILE_CHECKS) cluster-final @cluster-final,$(SIGNOFF_CLUSTER_CHECKS) \
-	  || status=1; \
-	tests/landing.sh cluster-signoff || status=1; \
+	tests/landing.sh tile-signoff $(SIGNOFF_TILE_CHECKS) cluster-final @cluster-final,tile-targets,eco1-final \
+	  @eco1-final,$(SIGNOFF_ECO1_PROOF),$(SIGNOFF_ECO1_CHECKS),$(SIGNOFF_ECO1_VIEWS) || status=1; \
+	tests/landing.sh eco1-signoff || status=1; \
 	tests/landing.sh $(SIGNOFF_BOTH_CHECKS) || status=1; \
 	exit $$status
 
 # flat timing of both levels with every tile's parasitics, from the sign-off runs' layouts (or the runs that
 # FLAT_TOP_RUN and FLAT_TILE_RUN name): every mode at SS and FF, setup and hold at each; every session runs and
-# writes its report before the target fails
+# writes its report into FLAT before the target fails
 FLAT_MODES := func mbist shift
 FLAT_CORNERS := SS FF
 FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/cluster
 FLAT_TILE_RUN ?= $(SIGNOFF_OUT)/tile
-FLAT := build/checks_timing/flat
+FLAT ?= build/checks_timing/flat
 
 flat-timing: THREADS = 4
 
@@ -273,6 +276,7 @@ clean-tile:
 FORCE:
 
 include flow/cluster.mk
+include flow/eco1.mk
 
 include flow/check/checks.mk
 include tools/checks.mk

@@ -155,43 +155,46 @@ $(CLUSTER)/final/tct_cluster.gds: $(CLUSTER)/final/tct_cluster.def $(TILE_GDS) f
 	  -rd out=$@ -r flow/cluster/gds.py
 
 # the cluster's views for the die: its abstract and a timing view for each corner, each written in a session of its
-# own, the timing views on the final layout's extraction of sign-off's kind
-CLUSTER_HANDOFF := $(CLUSTER)/handoff
+# own, the timing views on the final layout's extraction of sign-off's kind. They are made from the files in
+# CLUSTER_HANDOFF_SOURCE under the top's stage names (spacing.odb, spacing.def, floorplan.figures, tile), where the
+# extraction is written too; a folder of links to a changed top's files can stand in for the top's build folder.
+CLUSTER_HANDOFF_SOURCE ?= $(CLUSTER)
+CLUSTER_HANDOFF ?= $(CLUSTER)/handoff
 CLUSTER_HANDOFF_CORNERS := ss ff tt
 
 cluster-handoff: $(CLUSTER_HANDOFF)/tct_cluster.lef
 
-$(CLUSTER)/final.coupled.stamp: $(CLUSTER)/spacing.odb FORCE
-	$(call content_stamp,$(CLUSTER)/spacing.def $(CLUSTER_LEFS) $(PLATFORM)/setRC.tcl flow/cluster/coupled.tcl,)
+$(CLUSTER_HANDOFF_SOURCE)/final.coupled.stamp: $(CLUSTER_HANDOFF_SOURCE)/spacing.odb FORCE
+	$(call content_stamp,$(CLUSTER_HANDOFF_SOURCE)/spacing.def $(CLUSTER_LEFS) $(PLATFORM)/setRC.tcl flow/cluster/coupled.tcl,)
 
-$(CLUSTER)/spacing.coupled.spef: $(CLUSTER)/final.coupled.stamp
-	FLOW_COUPLED_LEFS="$(CLUSTER_LEFS)" FLOW_COUPLED_DEF=$(CLUSTER)/spacing.def FLOW_COUPLED_RC=$(PLATFORM)/setRC.tcl \
+$(CLUSTER_HANDOFF_SOURCE)/spacing.coupled.spef: $(CLUSTER_HANDOFF_SOURCE)/final.coupled.stamp
+	FLOW_COUPLED_LEFS="$(CLUSTER_LEFS)" FLOW_COUPLED_DEF=$(CLUSTER_HANDOFF_SOURCE)/spacing.def FLOW_COUPLED_RC=$(PLATFORM)/setRC.tcl \
 	  FLOW_COUPLED_RULES=$(PLATFORM)/rcx_patterns.rules FLOW_COUPLED_SPEF=$@.tmp \
-	  openroad -no_splash -exit -threads $(THREADS) flow/cluster/coupled.tcl > $(CLUSTER)/final_coupled.log 2>&1 \
-	  || { tail -5 $(CLUSTER)/final_coupled.log; exit 1; }
+	  openroad -no_splash -exit -threads $(THREADS) flow/cluster/coupled.tcl > $(CLUSTER_HANDOFF_SOURCE)/final_coupled.log 2>&1 \
+	  || { tail -5 $(CLUSTER_HANDOFF_SOURCE)/final_coupled.log; exit 1; }
 	mv $@.tmp $@
 
-$(CLUSTER_HANDOFF)/views.stamp: $(CLUSTER)/spacing.coupled.spef FORCE
-	$(call content_stamp,$(CLUSTER)/spacing.odb $(CLUSTER)/spacing.coupled.spef $(TILE_VIEWS)/tct_tile_ss.lib \
-	  $(TILE_VIEWS)/tct_tile_ff.lib $(TILE_VIEWS)/tct_tile_tt.lib $(FLOW_LIBRARY) $(CLUSTER_SETTINGS) \
-	  flow/cluster/session.tcl flow/cluster/views.tcl $(CLUSTER_SDC),$(CLUSTER_HANDOFF_CORNERS))
+$(CLUSTER_HANDOFF)/views.stamp: $(CLUSTER_HANDOFF_SOURCE)/spacing.coupled.spef FORCE
+	$(call content_stamp,$(CLUSTER_HANDOFF_SOURCE)/spacing.odb $(CLUSTER_HANDOFF_SOURCE)/spacing.coupled.spef \
+	  $(TILE_VIEWS)/tct_tile_ss.lib $(TILE_VIEWS)/tct_tile_ff.lib $(TILE_VIEWS)/tct_tile_tt.lib $(FLOW_LIBRARY) \
+	  $(CLUSTER_SETTINGS) flow/cluster/session.tcl flow/cluster/views.tcl $(CLUSTER_SDC),$(CLUSTER_HANDOFF_CORNERS))
 
 $(CLUSTER_HANDOFF)/tct_cluster.lef: $(CLUSTER_HANDOFF)/views.stamp
 	@for view in lef $(CLUSTER_HANDOFF_CORNERS); do \
-	  FLOW_BLOCK=cluster FLOW_STAGE=views FLOW_BUILD=$(CLUSTER) FLOW_THREADS=$(THREADS) FLOW_VIEW=$$view \
+	  FLOW_BLOCK=cluster FLOW_STAGE=views FLOW_BUILD=$(CLUSTER_HANDOFF_SOURCE) FLOW_THREADS=$(THREADS) FLOW_VIEW=$$view \
 	    FLOW_VIEWS=$(CLUSTER_HANDOFF) $(call pnr_run,$(CLUSTER_HANDOFF)/views_$$view.log,flow/lib/run.tcl) > /dev/null \
 	    || { tail -5 $(CLUSTER_HANDOFF)/views_$$view.log; exit 1; }; \
 	done
 
 # the abstract's checks on a bad input: floorplan figures whose notch starts 81 um lower, so that pins on the
 # notch's south edge lie in it
-HANDOFF_CASE := build/selftest/handoff
+HANDOFF_CASE ?= build/selftest/handoff
 
-cluster-handoff-selftest: $(CLUSTER)/spacing.odb
+cluster-handoff-selftest: $(CLUSTER_HANDOFF_SOURCE)/spacing.odb
 	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
-	@ln -s $(abspath $(CLUSTER)/spacing.odb) $(HANDOFF_CASE)/spacing.odb
+	@ln -s $(abspath $(CLUSTER_HANDOFF_SOURCE)/spacing.odb) $(HANDOFF_CASE)/spacing.odb
 	@ln -s $(abspath $(TILE_VIEWS)) $(HANDOFF_CASE)/tile
-	@sed 's/^notch_y_um .*/notch_y_um 300.0/' $(CLUSTER)/floorplan.figures > $(HANDOFF_CASE)/floorplan.figures
+	@sed 's/^notch_y_um .*/notch_y_um 300.0/' $(CLUSTER_HANDOFF_SOURCE)/floorplan.figures > $(HANDOFF_CASE)/floorplan.figures
 	@if FLOW_BLOCK=cluster FLOW_STAGE=views FLOW_BUILD=$(HANDOFF_CASE) FLOW_THREADS=$(THREADS) FLOW_VIEW=lef \
 	  FLOW_VIEWS=$(HANDOFF_CASE)/views $(call pnr_run,$(HANDOFF_CASE)/views_lef.log,flow/lib/run.tcl) > /dev/null; then \
 	  echo "low notch: the abstract's checks found no fault"; exit 1; fi

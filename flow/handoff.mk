@@ -1,9 +1,11 @@
 # views of both levels for the die, written from the final databases, each read back once by the open tools. The
-# final files are named by content stamps alone, so a missing one stops the hand-off and is never rebuilt here.
-HANDOFF := build/handoff
-HANDOFF_TILE := $(HANDOFF)/tile
-HANDOFF_CLUSTER := $(HANDOFF)/cluster
-HANDOFF_LOGS := $(HANDOFF)/logs
+# final files are named by content stamps alone, so a missing one stops the hand-off and is never rebuilt here. The
+# top handed off is release 1.1's, the change on the routed top of release 1.0 (flow/eco1.mk); release 1.0's top
+# is handed off by handoff-1.0.
+HANDOFF ?= build/handoff
+HANDOFF_TILE ?= $(HANDOFF)/tile
+HANDOFF_CLUSTER ?= $(HANDOFF)/cluster
+HANDOFF_LOGS ?= $(HANDOFF)/logs
 HANDOFF_MODES := func mbist shift
 HANDOFF_CORNERS := ss ff tt
 HANDOFF_PYTHON ?= $(PYTHON_EXE)
@@ -13,12 +15,20 @@ HANDOFF_PYTHON ?= $(PYTHON_EXE)
 # the hand-off runs beside other checks in the sign-off's last phase; its views were seen to be the same at 4 and 8
 handoff handoff-selftest: THREADS = 4
 
-# final files of each level
+# A second top on the same tile is handed off with HANDOFF_TILE_READ_ONLY set: the tile then has no rules here, and
+# the top's read-back takes the tile's views from HANDOFF_TILE as they stand.
+HANDOFF_TILE_READ_ONLY ?=
+handoff_tile_written = $(if $(HANDOFF_TILE_READ_ONLY),,$(1))
+
+# final files of each level; the top's final database, its folder of final files and its floorplan's figures are
+# the changed top's unless set
 HANDOFF_TILE_DB := $(TILE)/route.odb
 HANDOFF_TILE_FINAL := $(HANDOFF_TILE_DB) $(TILE)/final/tct_tile.gds $(TILE)/final/tct_tile.v $(TILE)/final/tct_tile.def
-HANDOFF_CLUSTER_DB := $(CLUSTER)/spacing.odb
-HANDOFF_CLUSTER_FINAL := $(HANDOFF_CLUSTER_DB) $(CLUSTER)/floorplan.figures \
-  $(CLUSTER)/final/tct_cluster.gds $(CLUSTER)/final/tct_cluster.v $(CLUSTER)/final/tct_cluster.def \
+HANDOFF_CLUSTER_DB ?= $(ECO1_DB)
+HANDOFF_CLUSTER_LAYOUT ?= $(ECO1_LAYOUT)
+HANDOFF_CLUSTER_FIGURES ?= $(ECO1_FIGURES)
+HANDOFF_CLUSTER_FINAL := $(HANDOFF_CLUSTER_DB) $(HANDOFF_CLUSTER_FIGURES) $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.gds \
+  $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.v $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.def \
   $(TILE_VIEWS)/tct_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/tct_tile_$(corner).lib)
 
 define handoff_need
@@ -30,9 +40,11 @@ endef
 HANDOFF_SCRIPTS := flow/handoff.mk flow/handoff/layout.tcl flow/handoff/sdc.tcl flow/handoff/scan_chains.py \
   flow/cluster/coupled.tcl $(FLOW_LIBRARY)
 
+ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF)/stamps/tile.stamp: FORCE
 	$(call handoff_need,$(HANDOFF_TILE_FINAL))
 	$(call content_stamp,$(HANDOFF_TILE_FINAL) $(HANDOFF_SCRIPTS) flow/tile/views.tcl $(TILE_SETTINGS) $(TILE_SDC),)
+endif
 
 $(HANDOFF)/stamps/cluster.stamp: FORCE
 	$(call handoff_need,$(HANDOFF_CLUSTER_FINAL))
@@ -52,16 +64,18 @@ handoff_spef = FLOW_COUPLED_LEFS="$(2)" FLOW_COUPLED_DEF=$(3) FLOW_COUPLED_RC=$(
 HANDOFF_TILE_SPEF := $(HANDOFF_TILE)/tct_tile_ss.spef $(HANDOFF_TILE)/tct_tile_ff.spef
 HANDOFF_CLUSTER_SPEF := $(HANDOFF_CLUSTER)/tct_cluster_ss.spef $(HANDOFF_CLUSTER)/tct_cluster_ff.spef
 
+ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE_SPEF) &: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TILE)
 	@rm -f $(HANDOFF_TILE_SPEF)
 	@$(call handoff_spef,$(HANDOFF_LOGS)/tile_spef.log,$(TILE_LEFS),$(TILE)/final/tct_tile.def,$(HANDOFF_TILE)/tct_tile_ss.spef)
 	cp $(HANDOFF_TILE)/tct_tile_ss.spef $(HANDOFF_TILE)/tct_tile_ff.spef
+endif
 
 $(HANDOFF_CLUSTER_SPEF) &: $(HANDOFF)/stamps/cluster.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CLUSTER)
 	@rm -f $(HANDOFF_CLUSTER_SPEF)
-	@$(call handoff_spef,$(HANDOFF_LOGS)/cluster_spef.log,$(CLUSTER_LEFS),$(CLUSTER)/final/tct_cluster.def,$(HANDOFF_CLUSTER)/tct_cluster_ss.spef)
+	@$(call handoff_spef,$(HANDOFF_LOGS)/cluster_spef.log,$(CLUSTER_LEFS),$(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.def,$(HANDOFF_CLUSTER)/tct_cluster_ss.spef)
 	cp $(HANDOFF_CLUSTER)/tct_cluster_ss.spef $(HANDOFF_CLUSTER)/tct_cluster_ff.spef
 
 # the top's sessions open its final files from a folder of links, which gives them the parasitics above in place of
@@ -71,8 +85,8 @@ HANDOFF_CLUSTER_SOURCE := $(HANDOFF)/cluster_source
 $(HANDOFF_CLUSTER_SOURCE)/spacing.coupled.spef: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER)/tct_cluster_ss.spef
 	@rm -rf $(HANDOFF_CLUSTER_SOURCE) && mkdir -p $(HANDOFF_CLUSTER_SOURCE)
 	ln -s $(abspath $(HANDOFF_CLUSTER_DB)) $(HANDOFF_CLUSTER_SOURCE)/spacing.odb
-	ln -s $(abspath $(CLUSTER)/floorplan.figures) $(HANDOFF_CLUSTER_SOURCE)/floorplan.figures
-	ln -s $(abspath $(CLUSTER)/final) $(HANDOFF_CLUSTER_SOURCE)/final
+	ln -s $(abspath $(HANDOFF_CLUSTER_FIGURES)) $(HANDOFF_CLUSTER_SOURCE)/floorplan.figures
+	ln -s $(abspath $(HANDOFF_CLUSTER_LAYOUT)) $(HANDOFF_CLUSTER_SOURCE)/final
 	ln -s $(abspath $(TILE_VIEWS)) $(HANDOFF_CLUSTER_SOURCE)/tile
 	ln -s $(abspath $(HANDOFF_CLUSTER)/tct_cluster_ss.spef) $@
 
@@ -81,6 +95,7 @@ HANDOFF_TILE_VIEWS := $(HANDOFF_TILE)/tct_tile.lef $(foreach corner,$(HANDOFF_CO
 HANDOFF_CLUSTER_VIEWS := $(HANDOFF_CLUSTER)/tct_cluster.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLUSTER)/tct_cluster_$(corner).lib)
 
+ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE_VIEWS) &: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS)
 	@rm -f $(HANDOFF_TILE_VIEWS)
@@ -91,6 +106,7 @@ $(HANDOFF_TILE_VIEWS) &: $(HANDOFF)/stamps/tile.stamp
 	    || { tail -5 $(HANDOFF_LOGS)/tile_views_$$view.log; rm -f $(HANDOFF_TILE_VIEWS); exit 1; }; \
 	  grep -h '^\(abstract\|timing view\)' $(HANDOFF_LOGS)/tile_views_$$view.log | sed 's/^/tile: /'; \
 	done
+endif
 
 $(HANDOFF_CLUSTER_VIEWS) &: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER_SOURCE)/spacing.coupled.spef
 	@mkdir -p $(HANDOFF_LOGS)
@@ -103,20 +119,24 @@ $(HANDOFF_CLUSTER_VIEWS) &: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER_SO
 	done
 
 # layouts and final netlists, as the levels' final stages wrote them
+ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE)/tct_tile.gds $(HANDOFF_TILE)/tct_tile.v: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_TILE)
 	cp $(TILE)/final/$(notdir $@) $@
+endif
 
 $(HANDOFF_CLUSTER)/tct_cluster.gds $(HANDOFF_CLUSTER)/tct_cluster.v: $(HANDOFF)/stamps/cluster.stamp
 	@mkdir -p $(HANDOFF_CLUSTER)
-	cp $(CLUSTER)/final/$(notdir $@) $@
+	cp $(HANDOFF_CLUSTER_LAYOUT)/$(notdir $@) $@
 
 # netlists with supply connections
+ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE)/tct_tile.pg.v: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TILE)
 	@FLOW_BLOCK=tile FLOW_BUILD=$(TILE) FLOW_THREADS=$(THREADS) HANDOFF_DB=$(HANDOFF_TILE_DB) HANDOFF_NETLIST=$@ \
 	  $(call pnr_run,$(HANDOFF_LOGS)/tile_layout.log,flow/handoff/layout.tcl) > /dev/null \
 	  || { tail -5 $(HANDOFF_LOGS)/tile_layout.log; rm -f $@; exit 1; }
+endif
 
 $(HANDOFF_CLUSTER)/tct_cluster.pg.v: $(HANDOFF)/stamps/cluster.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CLUSTER)
@@ -134,12 +154,14 @@ handoff_sdc = FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(THREADS) HANDOFF_MO
   || { grep -m3 '^fault' $(HANDOFF_LOGS)/$(1)_sdc_$(3).log || tail -3 $(HANDOFF_LOGS)/$(1)_sdc_$(3).log; exit 1; }; \
   grep -h '^handoff:' $(HANDOFF_LOGS)/$(1)_sdc_$(3).log
 
+ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE_SDC) &: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TILE)
 	@rm -f $(HANDOFF_TILE_SDC)
 	@for mode in $(HANDOFF_MODES) budget; do \
 	  $(call handoff_sdc,tile,$(TILE),$$mode,$(HANDOFF_TILE)/tct_tile.$$mode.sdc) || { rm -f $(HANDOFF_TILE_SDC); exit 1; }; \
 	done
+endif
 
 $(HANDOFF_CLUSTER_SDC) &: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER_SOURCE)/spacing.coupled.spef
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CLUSTER)
@@ -150,14 +172,16 @@ $(HANDOFF_CLUSTER_SDC) &: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER_SOUR
 	done
 
 # scan chains, traced through the final netlists; the top's cross each tile through the tile's own list
+ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE)/tct_tile.scan_chains.txt: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_TILE)
 	@python3 flow/handoff/scan_chains.py --netlist $(TILE)/final/tct_tile.v --top tct_tile --out $@ \
 	  || { rm -f $@; exit 1; }
+endif
 
 $(HANDOFF_CLUSTER)/tct_cluster.scan_chains.txt: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_TILE)/tct_tile.scan_chains.txt
 	@mkdir -p $(HANDOFF_CLUSTER)
-	@python3 flow/handoff/scan_chains.py --netlist $(CLUSTER)/final/tct_cluster.v --top tct_cluster --out $@ \
+	@python3 flow/handoff/scan_chains.py --netlist $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.v --top tct_cluster --out $@ \
 	  --block tct_tile=$(HANDOFF_TILE)/tct_tile.scan_chains.txt || { rm -f $@; exit 1; }
 
 HANDOFF_TILE_FILES := tct_tile.gds tct_tile.lef $(foreach corner,$(HANDOFF_CORNERS),tct_tile_$(corner).lib) \
@@ -167,7 +191,8 @@ HANDOFF_CLUSTER_FILES := tct_cluster.gds tct_cluster.lef $(foreach corner,$(HAND
   tct_cluster.v tct_cluster.pg.v tct_cluster_ss.spef tct_cluster_ff.spef \
   $(foreach mode,$(HANDOFF_MODES),tct_cluster.$(mode).sdc) tct_cluster.scan_chains.txt
 
-handoff-views: $(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_FILES)) $(addprefix $(HANDOFF_CLUSTER)/,$(HANDOFF_CLUSTER_FILES))
+handoff-views: $(call handoff_tile_written,$(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_FILES))) \
+  $(addprefix $(HANDOFF_CLUSTER)/,$(HANDOFF_CLUSTER_FILES))
 
 # every view is written that can be, then each is read back; a view that is missing or can't be read fails
 handoff:
@@ -187,13 +212,13 @@ handoff_readback = HANDOFF_CHECK=$(2) HANDOFF_TOP=$(3) HANDOFF_DIR=$(4) HANDOFF_
 HANDOFF_MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128,$(PLATFORM)/lef/$(macro).lef)
 HANDOFF_MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram_256x128,$(PLATFORM)/lib/NLDM/$(macro).lib)
 HANDOFF_SIGNOFF_TILE ?= $(SIGNOFF_OUT)/tile
-HANDOFF_SIGNOFF_CLUSTER ?= $(SIGNOFF_OUT)/cluster
+HANDOFF_SIGNOFF_CLUSTER ?= $(ECO1_SIGNOFF)
 
 # each mode at the slow corner and functional mode at the fast one, on the parasitics of that corner
 HANDOFF_TIMED := func:ss mbist:ss shift:ss func:ff
 
 handoff-readback:
-	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
+	@mkdir -p $(HANDOFF_LOGS) $(call handoff_tile_written,$(HANDOFF_TILE)) $(HANDOFF_CLUSTER)
 	@[ -n "$(HANDOFF_PYTHON)" ] || { echo "fault: no Python with the klayout module (PYTHON_EXE)"; exit 1; }
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
@@ -202,36 +227,51 @@ handoff-readback:
 	done; \
 	for timed in $(HANDOFF_TIMED); do \
 	  mode=$${timed%:*}; corner=$${timed#*:}; \
-	  $(call handoff_readback,$(HANDOFF_LOGS)/read_tile_$$mode.$$corner.log,netlist,tct_tile,$(HANDOFF_TILE),$$corner,$(HANDOFF_MACRO_LEFS),$(HANDOFF_MACRO_LIBS),,$$mode); \
+	  $(call handoff_tile_written,$(call handoff_readback,$(HANDOFF_LOGS)/read_tile_$$mode.$$corner.log,netlist,tct_tile,$(HANDOFF_TILE),$$corner,$(HANDOFF_MACRO_LEFS),$(HANDOFF_MACRO_LIBS),,$$mode);) \
 	  $(call handoff_readback,$(HANDOFF_LOGS)/read_cluster_$$mode.$$corner.log,netlist,tct_cluster,$(HANDOFF_CLUSTER),$$corner,$(HANDOFF_TILE)/tct_tile.lef,$(HANDOFF_TILE)/tct_tile_$$corner.lib,,$$mode); \
 	done; \
-	$(call handoff_readback,$(HANDOFF_LOGS)/read_tile_budget.ss.log,netlist,tct_tile,$(HANDOFF_TILE),ss,$(HANDOFF_MACRO_LEFS),$(HANDOFF_MACRO_LIBS),,budget); \
-	$(call handoff_readback,$(HANDOFF_LOGS)/read_tile_supplies.log,supplies,tct_tile,$(HANDOFF_TILE),ss,$(HANDOFF_MACRO_LEFS),,,); \
+	$(call handoff_tile_written,$(call handoff_readback,$(HANDOFF_LOGS)/read_tile_budget.ss.log,netlist,tct_tile,$(HANDOFF_TILE),ss,$(HANDOFF_MACRO_LEFS),$(HANDOFF_MACRO_LIBS),,budget);) \
+	$(call handoff_tile_written,$(call handoff_readback,$(HANDOFF_LOGS)/read_tile_supplies.log,supplies,tct_tile,$(HANDOFF_TILE),ss,$(HANDOFF_MACRO_LEFS),,,);) \
 	$(call handoff_readback,$(HANDOFF_LOGS)/read_cluster_supplies.log,supplies,tct_cluster,$(HANDOFF_CLUSTER),ss,$(HANDOFF_TILE)/tct_tile.lef,,,); \
-	$(HANDOFF_PYTHON) flow/handoff/gds_check.py --gds $(HANDOFF_TILE)/tct_tile.gds --top tct_tile || status=1; \
+	$(call handoff_tile_written,$(HANDOFF_PYTHON) flow/handoff/gds_check.py --gds $(HANDOFF_TILE)/tct_tile.gds --top tct_tile || status=1;) \
 	tiles=$$(grep -c '^ *tct_tile ' $(HANDOFF_CLUSTER)/tct_cluster.v 2> /dev/null); \
 	$(HANDOFF_PYTHON) flow/handoff/gds_check.py --gds $(HANDOFF_CLUSTER)/tct_cluster.gds --top tct_cluster \
 	  --block tct_tile --block-gds $(HANDOFF_TILE)/tct_tile.gds --count $${tiles:-0} || status=1; \
-	for level in tile cluster; do \
+	for level in $(call handoff_tile_written,tile) cluster; do \
 	  chains=$(HANDOFF)/$$level/tct_$$level.scan_chains.txt; \
 	  head -1 $$chains 2> /dev/null | grep "^design tct_$$level chains" \
 	    || { echo "fault: $$chains has no chain list"; status=1; }; \
 	done; \
-	python3 flow/handoff/manifest.py --dir $(HANDOFF_TILE) --expect $(HANDOFF_TILE_FILES) --database $(HANDOFF_TILE_DB) \
+	$(call handoff_tile_written,python3 flow/handoff/manifest.py --dir $(HANDOFF_TILE) --expect $(HANDOFF_TILE_FILES) --database $(HANDOFF_TILE_DB) \
 	  --layout $(TILE)/final/tct_tile.def --gds $(HANDOFF_TILE)/tct_tile.gds --signoff $(HANDOFF_SIGNOFF_TILE) \
-	  || status=1; \
+	  || status=1;) \
 	python3 flow/handoff/manifest.py --dir $(HANDOFF_CLUSTER) --expect $(HANDOFF_CLUSTER_FILES) \
-	  --database $(HANDOFF_CLUSTER_DB) --layout $(CLUSTER)/final/tct_cluster.def --gds $(HANDOFF_CLUSTER)/tct_cluster.gds \
+	  --database $(HANDOFF_CLUSTER_DB) --layout $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.def --gds $(HANDOFF_CLUSTER)/tct_cluster.gds \
 	  --signoff $(HANDOFF_SIGNOFF_CLUSTER) || status=1; \
 	if [ $$status -ne 0 ]; then echo "handoff: read-back failed"; else echo "handoff: every view read back"; fi; \
 	exit $$status
+
+# release 1.0's top on the same tile, into a folder of its own, with the tile's views as the hand-off above wrote
+# them
+HANDOFF_RELEASE_1_0 ?= build/handoff_1.0
+handoff_release_1_0 = HANDOFF=$(HANDOFF_RELEASE_1_0) HANDOFF_TILE=$(HANDOFF_TILE) HANDOFF_TILE_READ_ONLY=1 \
+  HANDOFF_CLUSTER_DB=$(CLUSTER)/spacing.odb HANDOFF_CLUSTER_LAYOUT=$(CLUSTER)/final \
+  HANDOFF_CLUSTER_FIGURES=$(CLUSTER)/floorplan.figures HANDOFF_SIGNOFF_CLUSTER=$(SIGNOFF_OUT)/cluster
+
+.PHONY: handoff-1.0
+
+handoff-1.0:
+	@for file in $(HANDOFF_TILE_FILES); do \
+	  [ -s $(HANDOFF_TILE)/$$file ] || { echo "fault: the tile's hand-off view $(HANDOFF_TILE)/$$file is missing"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory handoff $(handoff_release_1_0)
 
 # the read-back on bad inputs: a timing view cut off inside its cell, a missing one, the tile's parasitics without
 # their first net, its supply netlist with one cell off VDD, a cluster layout without the tile's cell, an exception
 # without a reason and a written file that sources one; then the chain tracer on its own cases, of which the good
 # one must give the committed lists
 HANDOFF_CASES := tests/cases/handoff
-HANDOFF_SELFTEST := build/selftest/handoff_readback
+HANDOFF_SELFTEST ?= build/selftest/handoff_readback
 SCAN_CASES := tests/cases/scan_chains
 
 handoff-selftest: $(HANDOFF_TILE)/tct_tile.lef $(HANDOFF_TILE)/tct_tile_ss.spef $(HANDOFF_TILE)/tct_tile.pg.v \

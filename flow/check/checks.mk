@@ -1,5 +1,5 @@
 # the project's own checks of the routed tile and the top's netlist; the simulator's runs are in tools/checks.mk
-CHECKS := build/checks
+CHECKS ?= build/checks
 ROUTED_CASES := $(sort $(wildcard tests/cases/routed_targets/*.tcl))
 
 .PHONY: tile-targets tile-targets-selftest check-cell-models
@@ -57,7 +57,7 @@ tile-targets-selftest: $(CHECKS)/top_stages.log
 
 # flat timing cases, capture hold and the levels' IR drop; flat-timing itself and its run folders are in the
 # Makefile
-CHECKS_TIMING := build/checks_timing
+CHECKS_TIMING ?= build/checks_timing
 FLAT_CASES := $(sort $(wildcard tests/cases/flat_timing/*))
 
 .PHONY: flat-timing-selftest capture-views capture-hold capture-hold-selftest ir-sum ir-sum-selftest
@@ -168,7 +168,7 @@ ir-sum-selftest:
 
 # clock insertion figures of the final layouts in the func mode: the top with the tile's timing views, and the
 # tile alone, each corner in a session of its own
-CLOCK_FIGURES := build/checks_clock
+CLOCK_FIGURES ?= build/checks_clock
 CLOCK_TOP_RUN ?= $(SIGNOFF_OUT)/cluster
 CLOCK_TILE_RUN ?= $(SIGNOFF_OUT)/tile
 CLOCK_TILE_VIEWS ?= build/cluster/tile
