@@ -177,10 +177,11 @@ tile-stage-selftest: $(TILE)/place.odb
 	  echo "$$name: $$fault"; \
 	done
 
-# landing checks, as CI runs them: the functional sign-off of each level runs beside the flow
+# landing checks, as CI runs them: the functional sign-off of each level, and of release 1.1's patched top, runs
+# beside the flow
 SIGNOFF_OUT := build/signoff
 
-LANDING := tile-function cluster-function tile-mutants cluster-mutants \
+LANDING := tile-function cluster-function eco1-function tile-mutants cluster-mutants \
   cluster-power-sources-selftest,tile,tile-equiv,tile-equiv-selftest,tile-early,cluster-synth,cluster-equiv-synth,cluster-early,cluster
 
 ci:

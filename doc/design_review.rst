@@ -231,8 +231,9 @@ planned does not exist yet.
        credits, and ``op_ready`` is 0 until then. A held payload line goes
        out in cycle F + 1.
      - fixed
-     - cluster bench, memory test checks: ``op_ready`` in every cycle after
-       the fall, with a header and with payload held
+     - cluster bench, memory test checks in every run: ``op_ready`` in every
+       cycle after the fall, with a header held (run mbist) and with payload
+       held (runs mbist_fault)
    * - DR-21
      - The host's rule (raise ``mbist_mode`` only while TILE_STATE busy is 0)
        forbids the interrupted LOAD that the text allows, and busy 0 does not
@@ -267,8 +268,8 @@ planned does not exist yet.
      - Decisions are held from cycle R, by the synchronized copy and frozen
        together, in the RTL and both texts.
      - fixed
-     - equivalence with the patched RTL; no bench run offers a header two
-       cycles before cycle R on purpose
+     - cluster bench, run mbist_fault with seed 4: a malformed header offered
+       two cycles before R sets no ERROR bit until the test has ended
    * - DR-25
      - ``rst_n`` released shortly before the fall: the text said ``op_ready``
        returns at the fall, the reset rules say 7 or 8 edges after the reset.

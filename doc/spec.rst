@@ -986,3 +986,51 @@ Budgets
 
 Timing is closed at SS (0.63 V, 100 C) with OCV and hold also at FF, with
 30 ps setup and 8 ps hold uncertainty.
+
+Release 1.1
+===========
+
+Release 1.1 adds the operand port's refusal during memory test (see Modes) as
+an engineering change on the routed top of release 1.0. The tile is not
+changed. The RTL, the testbench and the reference model of release 1.0 stay
+as they are, so that the release 1.0 layouts rebuild from them, and the change
+is kept as patches (``eco/rtl.patch``, ``eco/bench.patch``) that the build
+applies to copies.
+
+The patched RTL is synthesized as the release was. Simulation of 65,536
+patterns on register states, ports and tile pins finds the registers whose
+next state differs from the routed netlist's: 139, three of them new (the
+synchronizer of ``mbist_mode`` and frozen). The equivalence check of the two
+syntheses finds the same set. The fan-in cones of these registers in the new
+synthesis hold 642 cells (639 gates and the three registers), and they are
+copied into the routed database back to registers, ports and tile pins. The
+repeaters in front of each changed register are kept and driven by its new
+cone. A routed net that the cones read gets a buffer beside its driver (a tap)
+where its setup slack before the change is under 100 ps, its driver is more
+than 15 µm from the reading cell, or the new netlist gives it more than four
+loads. Gates of the old cones that then drive nothing are removed.
+
+The change's own targets are set on the figures of the frozen check, from the
+cone size C = 642:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells added
+     - at most 835
+     - The cones, with taps and repair buffers within 30% of C (1.3 C).
+   * - cells removed
+     - at most 642
+     - The old cones compute the same registers and are no larger than the
+       new ones (C).
+   * - cells moved, cells resized
+     - 0
+     - Every start cell is locked in placement and held from repair.
+   * - nets rerouted
+     - at most 1,926
+     - One new net for each added cell (1.3 C), one removed net for each
+       removed cell (C), and the old nets that gain or lose a pin or must
+       make room for a new cell's pins (0.7 C), 3 C in all.
