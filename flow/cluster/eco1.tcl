@@ -8,7 +8,7 @@ source flow/cluster/session.tcl
 set eco1_setup_margin 40
 
 # hold kept in hand on the placement estimates, in ps: at 15 ps hold buffers went into the setup paths of the port
-# registers' loads (run K12)
+# registers' loads (trial run K13)
 set eco1_hold_margin 10
 
 set start_db $::env(FLOW_ECO_START)
