@@ -19,6 +19,32 @@ figures. Timing
 is closed at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV, 30 ps of
 setup and 8 ps of hold uncertainty.
 
+Release 1.1
+===========
+
+Release 1.1 changes the top alone. Its operand port refuses lines during
+memory test: ``op_ready`` is 0 from the cycle after the synchronized
+``mbist_mode`` rises to the cycle after it falls, and a line already taken
+waits in the port register until then (the interface's memory test section
+gives the cycles). The die's router stop may therefore go on offering lines
+while the march runs. ID version reads 0x02. What changes for the chip team:
+
+* ``mbist_mode`` passes a two-stage synchronizer at the notch and may change
+  at any time relative to ``clk``. It keeps no timing arc in the cluster's
+  Liberty views, as in release 1.0, because the views' constraints hold the
+  mode ports by case analysis and the port is asynchronous. The die needs only
+  a clean edge on it.
+* Before a test the host drains every tile that ran a STEP and raises
+  ``mbist_mode`` after the last beat of each. After its MBIST start write it
+  reads MBIST until running is 1 (a start that arrives before the controller
+  sees ``mbist_mode`` is ignored).
+* The tile, its views and its GDS are those of release 1.0. The top keeps its
+  outline, pins, tiles, power grid and clock tree, and every start cell keeps
+  its place. The change adds 784 cells (among them three registers, outside
+  the scan chains) and removes 556, and reroutes 1,806 nets.
+* ``make handoff`` writes the views of release 1.1's top. Those of release
+  1.0's top come from ``make handoff-1.0``.
+
 Hand-off views
 ==============
 

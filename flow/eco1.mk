@@ -68,6 +68,15 @@ $(ECO1)/eco1.odb: $(ECO1)/eco1.stamp
 	done
 	@cat $(ECO1)/eco1.timing.rpt
 
+# a picture of the change: the changed top around the router, its new cells in red among the placed cells
+.PHONY: eco1-picture
+ECO1_PICTURE_AREA := 300 300 420 400
+
+eco1-picture: $(ECO1)/final/tct_cluster.def flow/cluster/eco1_picture.py
+	$(PYTHON_EXE) flow/cluster/eco1_picture.py $(ECO1)/final/tct_cluster.def $(ECO1)/eco1.new_cells \
+	  $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(TILE_VIEWS)/tct_tile.lef -- $(ECO1_PICTURE_AREA) $(ECO1)/change.png
+
 # the changed top's final files: DEF and netlist as the stage wrote them, and the GDS merged as the release's
 eco1-final: $(ECO1)/final/tct_cluster.gds
 

@@ -78,3 +78,13 @@ documents added), ran with nothing else on the machine after its first five
 minutes (load average 1 to 2): 23 min 24 s in all, ``cluster-mutants``
 1,404 s and ``tile-mutants`` 199 s. So the load explains little of the time,
 and the one-core mutant check stays over the aim on an idle machine too.
+
+Release 1.1 adds the patched top's function check (lock, design, bench and
+coverage on the patched sources, ``eco1-function``) as a lane of its own
+beside the others. A clean clone at commit b03d1db ran ``.ci/run`` in 23 min
+58 s, beside the tile's sign-off run, the changed top's whole sign-off run at
+ten cores and ECO layout runs: ``eco1-function`` took 67 s, ``cluster-mutants``
+1,438 s and the whole run as long as that lane. CI therefore did not grow (24
+min 27 s at 7e14cf6 on a loaded machine). The self-test of the patched bench
+on the release RTL (``eco1-bench-selftest``, about 30 s) joined the same lane
+after that commit and was not timed in CI.
