@@ -18,6 +18,25 @@ cluster,step_cycles_at_four_columns,8217
 cluster,synth_cells,15103
 cluster,timed_endpoints,45349
 cluster,wire_length_um,1.40071e+06
+cluster_eco1,bench_array_columns,4
+cluster_eco1,bench_mbist_cycles,2729
+cluster_eco1,bench_steady_end_ns,43371
+cluster_eco1,bench_steady_start_ns,18720
+cluster_eco1,bench_step_cycles,8217
+cluster_eco1,cell_area_um2,4952.55
+cluster_eco1,core_area_um2,299077
+cluster_eco1,die_area_um2,303823
+cluster_eco1,excepted_endpoints,344
+cluster_eco1,exceptions,11
+cluster_eco1,hold_slack_ns,0.00671
+cluster_eco1,max_delays_ns,1
+cluster_eco1,period_ns,1
+cluster_eco1,power_mw,739.715
+cluster_eco1,setup_slack_ns,0.016483
+cluster_eco1,step_cycles_at_four_columns,8217
+cluster_eco1,synth_cells,15142
+cluster_eco1,timed_endpoints,45355
+cluster_eco1,wire_length_um,1.40537e+06
 tile,bench_steady_end_ns,41370
 tile,bench_steady_start_ns,16719
 tile,bench_step_cycles,8217
