@@ -147,3 +147,15 @@ tile bench has 11.
      - mutants
      - 1
      - 23 min 27 s
+
+Release 1.1
+===========
+
+The changed top's mutant check runs on the patched RTL with the patched bench
+(runs K18 and R3, and the partial run of the bench's own work at four cores).
+The draw changed by one mutant in the router's new logic, ``!frozen``
+inverted in the payload forwarding, which run ``errors`` catches. The other
+29 are those of release 1.0, with the same survivor: the MBIST controller's
+done flag of tile 1 inverted. The patched bench, run with that mutant built
+in, passes all twelve runs, and so did a probe, not kept in the bench, that lowers ``mbist_mode`` at
+six points in the middle of an element and then runs a whole march.

@@ -14,7 +14,9 @@ The tile is not changed.
 Trial runs
 ==========
 
-The ECO stage was worked out in trial runs K1 to K17 on the routed top, each
+The ECO stage was worked out in trial runs K1 to K17 on the routed top, with
+the scripts as they stood before commit 2cde119 up to K16 and at that commit
+for K17, each
 judged by the flow's own extraction and, from K7 on, by the sign-off command
 on the checks that a layout change moves (frozen, equiv, slack, electrical,
 parasitics, routing, clocks). Their logs were overwritten run by run, so only

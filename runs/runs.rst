@@ -362,6 +362,50 @@ their report.json.
      - DRC, LVS, routing pass; IR 0.47% / 1.71%
      - 54.3% / 69.9%
      - :doc:`release_1_0`
+   * - K7
+     - before 2cde119
+     - top, release 1.1
+     - ECO stage: the changed registers' whole cones copied, held routing; partial sign-off
+     - +40.9 (flow); −1.1 (sign-off)
+     -
+     - +8.8 (flow)
+     - 0
+     - 0
+     - 642 cells added, 584 swept
+     - :doc:`release_1_1`
+   * - K12
+     - before 2cde119
+     - top, release 1.1
+     - ECO stage with repeaters kept and the repair's hook; partial sign-off: slack passes, slew on 42 pins fails
+     - +42.7 (flow)
+     -
+     - +9.4 (flow)
+     - 0
+     - 0
+     - 645 added, 564 swept
+     - :doc:`release_1_1`
+   * - K17
+     - 2cde119
+     - top, release 1.1
+     - ECO stage with routed clock pins and taps for wide nets; partial sign-off of 11 checks passes
+     - +46.2 (flow); +16.5 (sign-off)
+     - 0
+     - +8.8 (flow); +6.7 (sign-off)
+     - 0
+     - 0
+     - 765 added, 556 swept
+     - :doc:`release_1_1`
+   * - K18
+     - 4f3e478
+     - top, release 1.1
+     - whole sign-off of K17's layout (``signoff/cluster_eco1.toml``, ``--record``): SIGNOFF PASS, 30 checks, 1,922 s
+     - +16.5
+     - 0
+     - +6.7
+     - 0
+     - DRC, LVS, routing pass; IR 1.71%
+     - 69.9%
+     - :doc:`release_1_1`
    * - DRC draws
      - 40a6b18
      - both
