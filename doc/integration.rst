@@ -521,10 +521,15 @@ The memory BIST runs March C- on all 80 macros at once and is controlled from
 APB, with no test port beyond ``mbist_mode``. The MBIST and MBIST_FAIL
 registers are given in the port and register reference.
 
-1. Stop the operand stream and wait until the cluster is idle. STATUS
-   (0x008) reads 0x00000100 when no tile is busy and the router is idle.
+1. Drain every tile that has run a STEP since its last DRAIN, and wait for
+   the beat with ``res_last`` of each. Send no STEP or DRAIN until step 6.
+   In release 1.1 other lines may go on, since the operand port refuses
+   them during the test. In release 1.0 stop the operand stream and wait
+   until STATUS (0x008) reads 0x00000100 (no tile busy, router idle).
 2. Set ``mbist_mode`` to 1.
-3. Write 1 to MBIST[0] (address 0x010).
+3. Write 1 to MBIST[0] (address 0x010), and read MBIST until running
+   (bit 0) is 1, writing the start again while it is not. A start that
+   reaches the controller before ``mbist_mode`` is ignored.
 4. Read MBIST until done (bit 1) is 1. Running (bit 0) reads 1 until then.
 5. Read any_fail (bit 2), and the fail bits in MBIST_FAIL0 to MBIST_FAIL2
    (0x014 to 0x01C).
@@ -533,8 +538,9 @@ registers are given in the port and register reference.
 The march is {w0}, up {r0, w1}, up {r1, w0}, down {r0, w1}, down {r1, w0},
 {r0}, 2,560 cycles of memory operations at 1.0 GHz. From the APB write that
 starts it to the first status read that shows done, the cluster testbench's
-mbist run takes 2,728 ``clk`` cycles against the specification's limit of
-12,000 (recorded by ``cluster-full6``). The MBIST mode is timed at speed, and
+mbist run takes 2,729 ``clk`` cycles in release 1.1 (runs K18 and R3) and
+2,728 in release 1.0 (``cluster-full6``), against the specification's limit
+of 12,000. The MBIST mode is timed at speed, and
 flat timing meets it in both corners (``make flat-timing``, C22 with T6).
 
 The following rules apply to ``mbist_mode``.

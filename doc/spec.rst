@@ -907,7 +907,8 @@ macros run in parallel. Each element adds 5 cycles in the tile and the
 controller's 4 to 5 cycles between elements, and the APB start and status
 read add the crossing. From the APB write that starts MBIST to the first
 status read that shows done, the cluster testbench's mbist run measures
-2,728 cycles, against the limit of 12,000.
+2,729 cycles in release 1.1 (2,728 in release 1.0), against the limit of
+12,000.
 
 Macro m = 10t + b is bank b of tile t, with b = 0 to 7 for the operand banks
 and 8 and 9 for result banks 0 and 1. The tile's ``bist_fail[b]`` is fail bit
