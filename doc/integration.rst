@@ -41,9 +41,15 @@ while the march runs. ID version reads 0x02. What changes for the chip team:
 * The tile, its views and its GDS are those of release 1.0. The top keeps its
   outline, pins, tiles, power grid and clock tree, and every start cell keeps
   its place. The change adds 784 cells (among them three registers, outside
-  the scan chains) and removes 556, and reroutes 1,806 nets.
+  the scan chains) and removes 556, and reroutes 1,806 nets (run R3).
 * ``make handoff`` writes the views of release 1.1's top. Those of release
   1.0's top come from ``make handoff-1.0``.
+
+The top's figures elsewhere in these notes are release 1.0's. Release 1.1's
+release run R3 reads, for the changed top, +16.5 ps of setup at SS and +6.7 ps
+of hold at FF in every mode (flat with the tiles +16.4 ps and +6.6 ps), capture
+hold +6.8 ps, and the same power (739.7 mW) and IR drop (1.71%, 2.18% with the
+tile) as release 1.0.
 
 Hand-off views
 ==============

@@ -117,3 +117,120 @@ the figures below, read from each run's reports when it ended, are kept.
 
 K17's layout was rebuilt twice more from the committed scripts with byte-for-byte
 the same DEF and netlist, so the stage repeats at its thread count.
+
+Whole sign-off of the changed top (K18)
+=======================================
+
+K17's layout, rebuilt from commit cb74e24's scripts, went through the whole
+sign-off run of ``signoff/cluster_eco1.toml`` without the release bars and
+with ``--record`` (run K18, 1,922 s at ten cores, beside CI): SIGNOFF PASS,
+30 checks, with frozen, goals, equiv and rtl among them. Its figures went
+into ``runs/signoff.csv``, which the release bars compare with.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 129 s
+    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  slack        63 of 63 items passed, 190 s
+    PASS  mutants      2 of 2 items passed, 849 s
+    PASS  drc          3 of 3 items passed, 1908 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS cluster_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Release run R3
+==============
+
+Release 1.1 is commit b6dd1b6. Run R3 is one ``make signoff`` from a clean
+clone of that commit with ``build/`` empty, started at 23:08 UTC on
+2026-12-22 on the machine of 15 cores. It rebuilt release 1.0's tile and top,
+applied the change, proved it, ran the whole sign-off runs of the tile and of
+the changed top with the release bars, every own check with its self-test on
+the changed top, and ``make handoff``. All 32 targets passed in 3,367 s
+(56 min), and both sign-off runs end SIGNOFF PASS. The excerpts are in
+``runs/excerpts/release_1_1_signoff.txt``, ``release_1_1_checks.txt`` and
+``release_1_1_handoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Targets
+     - Duration
+     - Verdict
+   * - Tile to GDS, the tile snapshot for the top, cell models
+     - ``tile-final``, ``cluster-tile-snapshot``, ``check-cell-models``
+     - 88 s
+     - pass
+   * - Tile sign-off, beside the tile's own checks, release 1.0's top, the
+       change and its checks
+     - ``tile-signoff``; ``tile-scan``, ``tile-march`` with self-tests;
+       ``cluster-final``, ``tile-targets``, ``eco1-final``; ``eco1-equiv``,
+       ``eco1-scan``, ``eco1-march``, ``eco1-reset-check``,
+       ``eco1-cluster-handoff`` with self-tests
+     - 958 s (``cluster-final`` 443 s, ``eco1-final`` 166 s)
+     - SIGNOFF PASS, 29 checks; every own check passes
+   * - Changed top's sign-off
+     - ``eco1-signoff``
+     - 1,995 s
+     - SIGNOFF PASS, 31 checks
+   * - Checks of both levels, hand-off views
+     - ``eco1-flat-timing``, ``eco1-capture-hold``, ``eco1-ir-sum``,
+       ``eco1-clock-figures``, ``handoff``, each with its self-test
+     - 423 s (``handoff`` 294 s)
+     - every one passes
+
+The layouts that R3 built are byte-identical to the earlier ones, by the
+SHA-256 sums of their DEFs: the tile (003d234f…) and release 1.0's top
+(bed25295…) to those of R2, so release 1.0 still rebuilds from ``make
+tile-final cluster-final``, and the changed top (4cd6fa16…) to K17's.
+Release 1.0's top was not signed off again in R3: the change starts from it,
+and its own whole sign-off run stands in R2.
+
+.. list-table:: Release 1.0 against 1.1 (top)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R2)
+     - Release 1.1 (R3)
+   * - Setup slack at SS, every mode
+     - +19.0 ps
+     - +16.5 ps
+   * - Hold slack at FF, every mode
+     - +8.4 ps
+     - +6.7 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +18.9 ps, +8.4 ps
+     - +16.4 ps, +6.6 ps
+   * - Capture hold at FF, crossing paths
+     - +8.4 ps, +74.3 ps
+     - +6.8 ps, +74.3 ps
+   * - Cells synthesized (top)
+     - 15,103
+     - 15,142
+   * - Cells placed (top, with taps and fill)
+     - 29,056
+     - 29,284 (784 added, 556 removed)
+   * - Power at the workload
+     - 739.7 mW
+     - 739.7 mW
+   * - IR drop, top and with the tile (VDD)
+     - 1.71%, 2.18%
+     - 1.71%, 2.18%
+   * - March C- on 80 macros
+     - 2,728 cycles
+     - 2,729 cycles
+   * - Frozen figures
+     - \-
+     - 784 cells added (at most 835), 556 removed (at most 642), none
+       moved or resized, 1,806 nets rerouted (at most 1,926)
+
+The hand-off's Liberty views of the changed top have no timing arc on
+``mbist_mode``, as in release 1.0: its constraints hold the mode ports by case
+analysis, and the port is now asynchronous to ``clk`` behind the router's
+synchronizer. An arc from ``mbist_mode`` into the ready register would hold
+only for a ``mbist_mode`` timed against ``clk``, which the review of the change
+ruled out (DR-19).
+
+What was not run: another DRC draw of the changed top (only the default 627
+windows of 3,132 are checked), and the bench cases that the README lists as
+open. The three new registers stand outside the scan chains.

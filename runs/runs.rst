@@ -406,6 +406,17 @@ their report.json.
      - DRC, LVS, routing pass; IR 1.71%
      - 69.9%
      - :doc:`release_1_1`
+   * - R3
+     - b6dd1b6
+     - both
+     - release 1.1: ``make signoff`` from clean, release 1.0 rebuilt byte for byte, the change applied and proved; tile and changed top SIGNOFF PASS with the release bars (29 and 31 checks), 32 of 32 targets pass
+     - +52.8 / +16.5
+     - 0
+     - +10.0 / +6.7
+     - 0
+     - DRC, LVS, routing pass; IR 0.47% / 1.71%
+     - 54.3% / 69.9%
+     - :doc:`release_1_1`
    * - DRC draws
      - 40a6b18
      - both
