@@ -5,7 +5,7 @@ C += A·B on a 32×32 block of complex block-floating-point values, 64 deep per 
 that arrive on one 256-bit operand stream. The top routes commands, broadcasts operand lines, merges the
 tiles' results onto one 256-bit result port, holds the APB registers and runs March C- on all 80 SRAM macros.
 The design is written in SystemVerilog and implemented on ASAP7 at 1.0 GHz. The RTL is frozen at commit
-ecf9401.
+ecf9401, and release 1.1 changes it only through the patch in `eco/`.
 
 **Release 1.1 is commit b6dd1b6** (tag `v1.1`). Its operand port refuses lines during memory test, so that
 the die's router stop may go on offering them while the march runs (ID version 0x02). It is an engineering
