@@ -7,8 +7,8 @@ design work, with the fix that the specification now carries. DR-1 to DR-13
 come from the review of the first plan and DR-14 to DR-17 from a second
 review of the revised plan. DR-18 was found by the cluster testbench during
 the first full pass. DR-19 to DR-27 come from a review of the memory test
-refusal of release 1.1, made on its interface text before the change was
-written. Runs named here are runs of the cluster
+refusal of release 1.1, made on its interface text alone while the RTL change
+was a first draft, which then took the fixes. Runs named here are runs of the cluster
 testbench unless they are marked as tile runs. Every named testbench run
 passes at the latest functional sign-off of its level. A check marked
 planned does not exist yet.
