@@ -88,3 +88,11 @@ ten cores and ECO layout runs: ``eco1-function`` took 67 s, ``cluster-mutants``
 min 27 s at 7e14cf6 on a loaded machine). The self-test of the patched bench
 on the release RTL (``eco1-bench-selftest``, about 30 s) joined the same lane
 after that commit and was not timed in CI.
+
+A clean clone of the final commit of release 1.1's records (d227cd3), with
+both new targets in their lane, ran ``.ci/run`` alone on the machine in 23 min
+31 s: all 15 targets pass, ``eco1-function`` 57 s, ``eco1-bench-selftest``
+27 s, ``cluster-mutants`` 1,411 s, the whole run as long as that lane. On an
+idle machine release 1.0's CI took 23 min 24 s, so the two new checks add
+nothing to CI's time, which stays over the aim of 20 minutes for the reason
+above.
