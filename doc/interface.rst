@@ -156,7 +156,7 @@ hold enable driven by ``res_ready``.
    * - ``mbist_mode``
      - in
      - 1
-     - ``clk``
+     - async
      - south
      - Memory test mode. Collars select the BIST side and the operand port
        refuses lines
@@ -266,8 +266,8 @@ Test ports
 
 ``test_mode``, ``scan_en`` and ``mbist_mode`` select the mode (see the
 specification). ``test_mode`` and ``scan_en`` change only while the cluster
-is idle. ``mbist_mode`` is sampled by registers on ``clk`` at the notch and
-follows the rules of the memory test section above. Scan chain n of the
+is idle. ``mbist_mode`` passes a synchronizer at the notch and follows the
+rules of the memory test section above. Scan chain n of the
 cluster runs from ``scan_in[n]`` to ``scan_out[n]``. Chain n = 6t + c, for n
 below 48, is chain c of tile t, and chains 48 to 51 belong to the top.
 

@@ -137,7 +137,7 @@ operand port registers, whose clock leaf now also clocks the three new registers
 What stays open:
 
 - CI takes about 24 minutes against an aim of 20 (24 min 27 s at 7e14cf6 and 23 min 58 s at b03d1db beside other
-  work, 23 min 24 s at 1566cf7 alone, `runs/ci_time.rst`). The cluster's mutant check on one core is the whole
+  work, 23 min 24 s at 1566cf7 and 23 min 31 s at d227cd3 alone, `runs/ci_time.rst`). The cluster's mutant check on one core is the whole
   of it, and more cores meet the command's race named above.
 - The IR figure holds for 16 µm bump pads, an assumption on the die's bump plan that the plan does not state.
 - Sign-off does not judge 689,259 DRC markers of the changed top (687,998 in release 1.0) in 17 rules that stock
