@@ -809,6 +809,12 @@ Bump pads
 Capture
   Capture setup is not timed. Only its hold is checked.
 
+Registers outside the chains
+  Release 1.1's three new registers (the two stages of the ``mbist_mode``
+  synchronizer and frozen) are plain flip-flops outside the scan chains, so
+  scan test does not reach them. The chains and their lengths are those of
+  release 1.0.
+
 Surviving mutants
   One mutant of the tile and one of the cluster survive the testbenches. The
   array clock gate's test enable inverted moves only the array clock's idle
