@@ -152,3 +152,15 @@ cluster, were not checked by the deck. The draws favour dense windows, so
 the sparse ones are the least sampled. The placement of a window by the
 script rests on its via shapes and is not a reading of the command's own
 choice; a window without a via is only counted.
+
+Release 1.1
+-----------
+
+The changed top's whole sign-off runs (K18 and R3) draw the default 627
+windows. One more draw of the same layout, ``signoff run
+signoff/cluster_eco1.toml --only drc --seed 2`` at twelve cores, passed in
+1,289 s with no judged marker (690,953 markers in the 17 stock rules). The
+change's 784 cells lie in 26 squares of the grid above, most of them in
+36,37 (370 cells), 37,37, 36,38 and 35,37. The default draw takes 19 of those
+26 squares, which hold 775 of the 784 cells (``flow/check/drc_windows.py`` on
+K18's run folder).

@@ -428,3 +428,14 @@ their report.json.
      - no judged marker in any draw
      -
      - :doc:`drc_draws`
+   * - DRC draw 1.1
+     - 85526f6
+     - top, release 1.1
+     - partial run ``signoff_eco1_drc_seed2`` (``--only drc --seed 2``) on the layout of K17 and R3
+     -
+     -
+     -
+     -
+     - no judged marker
+     -
+     - :doc:`drc_draws`

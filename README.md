@@ -60,7 +60,7 @@ same figures. The tile's figures are those of release 1.0, which R3 rebuilt byte
 | scan chains | 6 a tile, 4 at the top, ≤ 1,600 flops | tile 6, longest 977; top 4, longest 1,569, as in release 1.0; all 52 shift | `make eco1-scan`, R3 |
 | SLVT share | ≤ 32% of cells | tile 0%, top 0% | `make tile-targets` |
 | macro input setup slack | ≥ 50 ps at SS, collars in | tile 358 ps | `make tile-targets`, R3 |
-| DRC, LVS | clean | clean at both levels; DRC on 52 of 256 and 627 of 3,132 windows | R3; `runs/drc_draws.rst` for more draws of release 1.0 |
+| DRC, LVS | clean | clean at both levels; DRC on 52 of 256 and 627 of 3,132 windows, and clean on one more draw of the changed top | R3; `runs/drc_draws.rst` |
 | coverage | 90% lines and branches | tile 100% / 99.5%; cluster 98.8% / 97.2% on the patched RTL | R3 |
 | mutants | 85% and 70% caught | tile 96.7% / 100%; cluster 96.7% / 100% on the patched RTL (all / control) | R3 |
 | cells | tile about 27,000 (at most 54,000), top about 12,000 (at most 24,000) | tile 25,060 synthesized, top 15,142 | size check, R3 |
@@ -142,8 +142,9 @@ What stays open:
 - The IR figure holds for 16 µm bump pads, an assumption on the die's bump plan that the plan does not state.
 - Sign-off does not judge 689,259 DRC markers of the changed top (687,998 in release 1.0) in 17 rules that stock
   blocks break too. Its DRC runs on a sample of windows; for release 1.0 three draws clean at each level cover
-  104 of the tile's 256 windows and at least 1,195 of the cluster's 3,132 (`runs/drc_draws.rst`), and for the
-  changed top only the default draw (627 windows) was run. The rest are unchecked.
+  104 of the tile's 256 windows and at least 1,195 of the cluster's 3,132 (`runs/drc_draws.rst`). The changed
+  top passed the default draw and one more (seed 2); the default draw takes 19 of the 26 grid squares that hold
+  the change's cells, with 775 of its 784 cells. The rest are unchecked.
 - The sign-off command's mutant check can stop with "Text file busy" at more than one core (seen once in CI on
   b9407f7); CI runs it on one core. `make signoff` runs it at four cores (tile) and ten (cluster), which passed
   in runs R1, R2, K18 and R3.
