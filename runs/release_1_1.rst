@@ -231,6 +231,12 @@ synchronizer. An arc from ``mbist_mode`` into the ready register would hold
 only for a ``mbist_mode`` timed against ``clk``, which the review of the change
 ruled out (DR-19).
 
-What was not run: another DRC draw of the changed top (only the default 627
-windows of 3,132 are checked), and the bench cases that the README lists as
-open. The three new registers stand outside the scan chains.
+What was not run: the bench cases that the README lists as open. One more DRC
+draw of the changed top (seed 2) was run after R3 (``runs/drc_draws.rst``).
+``make eco1-bench-selftest`` shows the patched bench's new checks failing on
+the release RTL, apart from three that the release RTL meets too (a line
+offered in cycle R is taken, ``op_ready`` at F + 1 and at F + 2). Those three
+were seen to fail once each on a faulty copy of the patched router (a
+one-stage synchronizer, ``halted`` without ``frozen``, ``frozen`` one cycle
+later), made by hand and not kept. The three new registers stand outside the
+scan chains.
