@@ -162,5 +162,8 @@ signoff/cluster_eco1.toml --only drc --seed 2`` at twelve cores, passed in
 1,289 s with no judged marker (690,953 markers in the 17 stock rules). The
 change's 784 cells lie in 26 squares of the grid above, most of them in
 36,37 (370 cells), 37,37, 36,38 and 35,37. The default draw takes 19 of those
-26 squares, which hold 775 of the 784 cells (``flow/check/drc_windows.py`` on
-K18's run folder).
+26 squares, which hold 775 of the 784 cells, and the seed-2 draw 20 (769
+cells). Together the two draws place 920 distinct windows of 3,132 (582 and
+578, 240 of them shared) and take 23 of the 26 squares, with 780 of the 784
+cells. The squares were read by ``flow/check/drc_windows.py`` from K18's run
+folder and the seed-2 run's, in about 45 minutes.

@@ -143,8 +143,8 @@ What stays open:
 - Sign-off does not judge 689,259 DRC markers of the changed top (687,998 in release 1.0) in 17 rules that stock
   blocks break too. Its DRC runs on a sample of windows; for release 1.0 three draws clean at each level cover
   104 of the tile's 256 windows and at least 1,195 of the cluster's 3,132 (`runs/drc_draws.rst`). The changed
-  top passed the default draw and one more (seed 2); the default draw takes 19 of the 26 grid squares that hold
-  the change's cells, with 775 of its 784 cells. The rest are unchecked.
+  top passed the default draw and one more (seed 2), 920 distinct windows together, which take 23 of the 26 grid
+  squares that hold the change's cells, with 780 of its 784 cells. The rest are unchecked.
 - The sign-off command's mutant check can stop with "Text file busy" at more than one core (seen once in CI on
   b9407f7); CI runs it on one core. `make signoff` runs it at four cores (tile) and ten (cluster), which passed
   in runs R1, R2, K18 and R3.
