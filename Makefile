@@ -278,6 +278,10 @@ FORCE:
 
 include flow/cluster.mk
 include flow/eco1.mk
+include flow/eco2.mk
+-include flow/eco2_bench.mk
+-include flow/eco2_checks.mk
+-include flow/eco2_handoff.mk
 
 include flow/check/checks.mk
 include tools/checks.mk

@@ -1,0 +1,135 @@
+# the nets of the change routed with every other net held where it is, as in release 1.1: each held net becomes
+# special in a session of its own from the placed DEF, and only the nets of eco2.routed_nets are routed
+source flow/eco2/common.tcl
+foreach lef [flow_lef_files] {
+  read_lef $lef
+}
+if {[info exists tile_lef]} {
+  read_lef $tile_lef
+}
+read_def $build_dir/eco2_placed.def
+set block [ord::get_db_block]
+
+set routed [dict create]
+set file [open $build_dir/eco2.routed_nets]
+foreach name [split [string trim [read $file]] \n] {
+  dict set routed $name 1
+}
+close $file
+
+# a held wire on M1, M2 or their vias over a pin of a new cell would leave the pin without access: such a net is
+# routed again too
+set near [flow_dbu 0.04]
+set grid [flow_dbu 2.0]
+set pin_boxes [dict create]
+set file [open $build_dir/eco2.new_cells]
+foreach name [split [string trim [read $file]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco2 route: no new cell $name" }
+  # a flop has shapes on M2 besides its pins, so a held wire anywhere over it is routed again
+  set boxes {}
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] ne "SIGNAL"} continue
+    lappend boxes [$term getBBox]
+  }
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    lappend boxes [$inst getBBox]
+  }
+  foreach box $boxes {
+    set box [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] [expr {[$box xMax] + $near}] \
+      [expr {[$box yMax] + $near}]]
+    for {set gx [expr {[lindex $box 0] / $grid}]} {$gx <= [lindex $box 2] / $grid} {incr gx} {
+      for {set gy [expr {[lindex $box 1] / $grid}]} {$gy <= [lindex $box 3] / $grid} {incr gy} {
+        dict lappend pin_boxes "$gx $gy" $box
+      }
+    }
+  }
+}
+close $file
+
+proc eco_over_pin {x1 y1 x2 y2} {
+  global pin_boxes grid
+  for {set gx [expr {$x1 / $grid}]} {$gx <= $x2 / $grid} {incr gx} {
+    for {set gy [expr {$y1 / $grid}]} {$gy <= $y2 / $grid} {incr gy} {
+      if {![dict exists $pin_boxes "$gx $gy"]} continue
+      foreach box [dict get $pin_boxes "$gx $gy"] {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set low_layers {M1 M2}
+set held 0
+set released {}
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[dict exists $routed [$net getName]] || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shapes {}
+  set over 0
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set box [$via getBBox]
+      lappend shapes [list via $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {!$over && $layer in $low_layers && [eco_over_pin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      set over 1
+    }
+  }
+  if {$over && [$net getSigType] eq "CLOCK"} {
+    error "eco2 route: clock net [$net getName] runs over a pin of a new cell"
+  }
+  if {$over} {
+    odb::dbWire_destroy $wire
+    dict set routed [$net getName] 1
+    lappend released [$net getName]
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach item $shapes {
+    if {[lindex $item 0] eq "via"} {
+      odb::dbSBox_create $special [lindex $item 1] [lindex $item 2] [lindex $item 3] NONE
+    } else {
+      odb::dbSBox_create $special {*}[lrange $item 1 end] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "eco2 route: [llength $released] held nets run over pins of new cells and are routed again"
+set file [open $build_dir/eco2.routed_nets_final w]
+puts $file [join [lsort [dict keys $routed]] \n]
+close $file
+puts "eco2 route: $held nets held, [dict size $routed] to route"
+
+# clock nets keep to the tree's layers where the change may route on them
+set tech [[ord::get_db] getTech]
+set clock_bottom $clock_min_routing_layer
+if {[[$tech findLayer $clock_bottom] getRoutingLevel] >= [[$tech findLayer $eco2_top_layer] getRoutingLevel]} {
+  set clock_bottom $min_routing_layer
+}
+set_routing_layers -signal $min_routing_layer-$eco2_top_layer -clock $clock_bottom-$eco2_top_layer
+if {[info exists routing_adjustment]} {
+  foreach {layers share} $routing_adjustment {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/eco2.congestion.rpt
+detailed_route -output_drc $build_dir/eco2.drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $eco2_top_layer
+write_def $build_dir/eco2_routed_nets.def

@@ -1,0 +1,50 @@
+# release 1.2 on the routed tile of release 1.0: spare-cell islands placed into free sites with every start cell
+# locked and the clock wires held, their tie nets the only nets to route
+source flow/eco2/common.tcl
+
+set ::clock_tree_built 1
+read_db $::env(FLOW_ECO_START)
+flow_read_liberty $repair_corners
+set_dont_use $dont_use_cells
+flow_read_modes $repair_corners
+flow_set_rc
+set block [ord::get_db_block]
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+eco2_mark_held $eco2_setup_floor $eco2_hold_floor
+
+# islands: one beside each region's registers, then more until every cell has one within the distance
+set spare_lefs [flow_lef_files]
+exec python3 flow/eco2/spares.py --def $::env(FLOW_ECO_START_DEF) --lef {*}$spare_lefs \
+  --region load=u_load,u_operand_ports --region gather=u_gather,g_read --region array=u_array \
+  --region exponents=u_exponents --region writeback=u_writeback --region controller=u_control,u_bist \
+  --distance $::env(FLOW_SPARE_DISTANCE) --rate $::env(FLOW_SPARE_RATE) --level tile \
+  --edits $build_dir/eco2.edits.tcl --report $build_dir/eco2.islands >@ stdout 2>@ stderr
+
+remove_fillers
+source $build_dir/eco2.edits.tcl
+set planned [dict create]
+foreach inst $eco2_new_cells {
+  lassign [$inst getLocation] x y
+  dict set planned [$inst getName] [list [flow_microns $x] [flow_microns $y]]
+}
+global_connect
+eco2_place $eco2_new_cells
+set worst_move [eco2_report_moves $eco2_new_cells $planned $build_dir/eco2.placed]
+puts "eco2: [llength $eco2_new_cells] new cells, farthest [format %.2f $worst_move] um from the plan"
+filler_placement $fill_cells
+global_connect
+
+check_stage eco2_placed [concat \
+  [check_legal_placement] \
+  [check_macro_placement {R0 MY}] \
+  [check_supply_pins]]
+
+set routed [eco2_route_list $eco2_new_cells $build_dir/eco2.routed_nets]
+puts "eco2: $routed nets to route"
+set file [open $build_dir/eco2.new_cells w]
+foreach inst $eco2_new_cells {
+  puts $file [$inst getName]
+}
+close $file
+write_def $build_dir/eco2_placed.def

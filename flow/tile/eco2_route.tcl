@@ -1,0 +1,1 @@
+source flow/eco2/route.tcl
