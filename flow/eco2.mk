@@ -110,4 +110,15 @@ $(ECO2)/final/tct_cluster.gds: $(ECO2)/final/tct_cluster.def $(TILE_ECO2)/final/
 	  -rd lefs="$(CLUSTER_LEFS)" -rd cells="$(TILE_CELL_GDS)" -rd tile_gds=$(TILE_ECO2)/final/tct_tile.gds \
 	  -rd top=tct_cluster -rd out=$@ -r flow/cluster/gds.py
 
+# pictures of both levels with their islands, committed under doc/images
+.PHONY: eco2-pictures
+
+ECO2_PICTURE_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+eco2-pictures: $(TILE_ECO2)/final/tct_tile.def $(ECO2)/final/tct_cluster.def flow/eco2/picture.py
+	$(PYTHON_EXE) flow/eco2/picture.py $(TILE_ECO2)/final/tct_tile.def $(TILE_ECO2)/eco2.islands $(ECO2_PICTURE_LEFS) \
+	  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef -- doc/images/tile_eco2_islands.png
+	$(PYTHON_EXE) flow/eco2/picture.py $(ECO2)/final/tct_cluster.def $(ECO2)/eco2.islands $(ECO2_PICTURE_LEFS) \
+	  $(TILE_ECO2_VIEWS)/tct_tile.lef -- doc/images/cluster_eco2_islands.png
+
 endif
