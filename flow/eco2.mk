@@ -11,10 +11,15 @@ TILE_ECO2_VIEWS := $(TILE_ECO2)/views
 build/tile_eco2/%: override THREADS = $(TILE_THREADS)
 build/cluster_eco2/%: override THREADS = $(CLUSTER_THREADS)
 
-# the distance from every placed cell to its nearest island, in um, and the spares an island holds for the cells
-# that it serves
+# The distance from every placed cell to its nearest spare and to the nearest spare of each kind of the whole kit,
+# in um, and the spares that an island with the whole kit holds for the cells that it serves. Islands are planned
+# inside those distances, because legalization moves spares off the island's point: planned at 30 um, 7 cells of
+# the top ended up to 30.8 um from a spare (trial run E7).
 SPARE_DISTANCE := 30
-SPARE_RATE := 0.015
+SPARE_KIT_DISTANCE := 60
+SPARE_PLAN_DISTANCE := 26
+SPARE_PLAN_KIT_DISTANCE := 52
+SPARE_RATE := 0.01
 ECO2_COMMON := flow/eco2/common.tcl flow/eco2/route.tcl flow/eco2/spares.py flow/cluster/eco_splice.py
 
 # four steps at each level: the spares placed (eco2), their nets routed with every other net held (eco2_route),
@@ -27,7 +32,7 @@ define eco2_steps
 	    continue; \
 	  fi; \
 	  FLOW_BLOCK=$(2) FLOW_STAGE=$$stage FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) FLOW_ECO_START=$(3) \
-	    FLOW_ECO_START_DEF=$(4) FLOW_SPARE_DISTANCE=$(SPARE_DISTANCE) FLOW_SPARE_RATE=$(SPARE_RATE) \
+	    FLOW_ECO_START_DEF=$(4) FLOW_SPARE_DISTANCE=$(SPARE_PLAN_DISTANCE) FLOW_SPARE_KIT_DISTANCE=$(SPARE_PLAN_KIT_DISTANCE) FLOW_SPARE_RATE=$(SPARE_RATE) \
 	    $(call pnr_run,$(1)/$$stage.log,flow/lib/run.tcl) > /dev/null \
 	    || { tail -20 $(1)/$$stage.log; exit 1; }; \
 	done
@@ -41,7 +46,7 @@ tile-eco2-layout: $(TILE_ECO2)/eco2.odb
 
 $(TILE_ECO2)/eco2.stamp: $(TILE)/route.odb $(TILE)/final/tct_tile.def FORCE
 	$(call content_stamp,$(TILE)/route.odb $(TILE)/final/tct_tile.def $(FLOW_LIBRARY) $(TILE_SETTINGS) $(TILE_SDC) \
-	  $(ECO2_COMMON) flow/tile/eco2.tcl flow/tile/eco2_route.tcl flow/tile/eco2_final.tcl,$(SPARE_DISTANCE) $(SPARE_RATE))
+	  $(ECO2_COMMON) flow/tile/eco2.tcl flow/tile/eco2_route.tcl flow/tile/eco2_final.tcl,$(SPARE_PLAN_DISTANCE) $(SPARE_PLAN_KIT_DISTANCE) $(SPARE_RATE))
 
 $(TILE_ECO2)/eco2.odb: $(TILE_ECO2)/eco2.stamp
 	$(call eco2_steps,$(TILE_ECO2),tile,$(TILE)/route.odb,$(TILE)/final/tct_tile.def)
@@ -92,7 +97,7 @@ $(ECO2)/eco2.stamp: $(ECO1)/eco1.odb $(ECO1)/final/tct_cluster.def $(TILE_ECO2_V
 	$(call content_stamp,$(ECO1)/eco1.odb $(ECO1)/final/tct_cluster.def $(TILE_ECO2_VIEWS)/tct_tile.lef \
 	  $(TILE_ECO2_VIEWS)/tct_tile_ss.lib $(TILE_ECO2_VIEWS)/tct_tile_ff.lib $(FLOW_LIBRARY) $(CLUSTER_SETTINGS) \
 	  flow/cluster/session.tcl $(CLUSTER_SDC) $(ECO2_COMMON) flow/cluster/eco2.tcl flow/cluster/eco2_route.tcl \
-	  flow/cluster/eco2_final.tcl,$(SPARE_DISTANCE) $(SPARE_RATE))
+	  flow/cluster/eco2_final.tcl,$(SPARE_PLAN_DISTANCE) $(SPARE_PLAN_KIT_DISTANCE) $(SPARE_RATE))
 
 $(ECO2)/eco2.odb: $(ECO2)/eco2.stamp
 	@ln -sfn ../tile_eco2/views $(ECO2)/tile
@@ -120,5 +125,21 @@ eco2-pictures: $(TILE_ECO2)/final/tct_tile.def $(ECO2)/final/tct_cluster.def flo
 	  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef -- doc/images/tile_eco2_islands.png
 	$(PYTHON_EXE) flow/eco2/picture.py $(ECO2)/final/tct_cluster.def $(ECO2)/eco2.islands $(ECO2_PICTURE_LEFS) \
 	  $(TILE_ECO2_VIEWS)/tct_tile.lef -- doc/images/cluster_eco2_islands.png
+
+# every placed cell within the distance of a spare, on the final placement of each level, and the check on a
+# distance that the layouts can't meet
+.PHONY: eco2-reach eco2-reach-selftest
+
+ECO2_TILE_LEFS := $(ECO2_PICTURE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef
+ECO2_TOP_LEFS := $(ECO2_PICTURE_LEFS) $(TILE_VIEWS)/tct_tile.lef
+
+eco2-reach: $(TILE_ECO2)/final/tct_tile.def $(ECO2)/final/tct_cluster.def
+	python3 flow/eco2/reach.py $(TILE_ECO2)/final/tct_tile.def $(SPARE_DISTANCE) $(SPARE_KIT_DISTANCE) $(ECO2_TILE_LEFS)
+	python3 flow/eco2/reach.py $(ECO2)/final/tct_cluster.def $(SPARE_DISTANCE) $(SPARE_KIT_DISTANCE) $(ECO2_TOP_LEFS)
+
+eco2-reach-selftest: $(TILE_ECO2)/final/tct_tile.def
+	@if python3 flow/eco2/reach.py $(TILE_ECO2)/final/tct_tile.def 5 10 $(ECO2_TILE_LEFS) > $(TILE_ECO2)/reach_selftest.log; then \
+	  echo "reach at 5 um: passed"; exit 1; fi
+	@sed 's/^/reach at 5 um: /' $(TILE_ECO2)/reach_selftest.log
 
 endif

@@ -27,7 +27,7 @@ eco2_mark_held $eco2_setup_floor $eco2_hold_floor
 exec python3 flow/eco2/spares.py --def $::env(FLOW_ECO_START_DEF) --lef {*}[flow_lef_files] $tile_lef \
   --region router=u_router --region broadcast=u_broadcast --region collector=u_collector \
   --region registers=u_apb_slave,u_regs --region mbist=u_mbist \
-  --distance $::env(FLOW_SPARE_DISTANCE) --rate $::env(FLOW_SPARE_RATE) --level top \
+  --distance $::env(FLOW_SPARE_DISTANCE) --kit-distance $::env(FLOW_SPARE_KIT_DISTANCE) --rate $::env(FLOW_SPARE_RATE) --level top \
   --edits $build_dir/eco2.edits.tcl --report $build_dir/eco2.islands >@ stdout 2>@ stderr
 
 remove_fillers

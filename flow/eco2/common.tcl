@@ -7,8 +7,12 @@ if {![info exists eco2_top_layer]} {
 }
 
 # slack floors, in ps, below which a net keeps its wires (eco2_mark_held)
-set eco2_setup_floor 100
+set eco2_setup_floor 250
 set eco2_hold_floor 30
+
+# delays in ps that a fix with a spare adds at SS, derived in the floorplan (Spare cells): any spare at 30 um from an
+# LVT or a register's driver, and a spare of the whole kit at 60 um from either
+set eco2_fix_delays {61 110 116 200}
 
 set eco2_new_cells {}
 set eco2_touched_nets {}
@@ -197,3 +201,26 @@ proc eco2_route_list {cells file_name} {
   close $file
   return [dict size $names]
 }
+
+# how many timed endpoints have at least each listed setup slack, in ps: the delays that a fix with a spare adds
+proc eco2_report_endpoints {file_name budgets} {
+  set counts [lrepeat [llength $budgets] 0]
+  set timed 0
+  foreach pin [sta::endpoints] {
+    set slack [sta::pin_property $pin slack_max]
+    if {$slack eq "INF" || $slack eq ""} continue
+    incr timed
+    set index 0
+    foreach budget $budgets {
+      if {$slack >= $budget} { lset counts $index [expr {[lindex $counts $index] + 1}] }
+      incr index
+    }
+  }
+  set file [open $file_name w]
+  puts $file "timed endpoints $timed"
+  foreach budget $budgets count $counts {
+    puts $file "slack at least $budget ps: $count ([format %.1f [expr {100.0 * $count / max($timed, 1)}]]%)"
+  }
+  close $file
+}
+

@@ -18,7 +18,7 @@ set spare_lefs [flow_lef_files]
 exec python3 flow/eco2/spares.py --def $::env(FLOW_ECO_START_DEF) --lef {*}$spare_lefs \
   --region load=u_load,u_operand_ports --region gather=u_gather,g_read --region array=u_array \
   --region exponents=u_exponents --region writeback=u_writeback --region controller=u_control,u_bist \
-  --distance $::env(FLOW_SPARE_DISTANCE) --rate $::env(FLOW_SPARE_RATE) --level tile \
+  --distance $::env(FLOW_SPARE_DISTANCE) --kit-distance $::env(FLOW_SPARE_KIT_DISTANCE) --rate $::env(FLOW_SPARE_RATE) --level tile \
   --edits $build_dir/eco2.edits.tcl --report $build_dir/eco2.islands >@ stdout 2>@ stderr
 
 remove_fillers

@@ -1,4 +1,6 @@
 # the changed tile from its spliced DEF: its database, netlist and extracted timing
+source flow/eco2/common.tcl
+
 foreach lef [flow_lef_files] {
   read_lef $lef
 }
@@ -21,3 +23,4 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 flow_read_modes $repair_corners
 flow_report_timing eco2
 flow_report_scenes eco2
+eco2_report_endpoints $build_dir/eco2.endpoints.rpt $eco2_fix_delays
