@@ -14,7 +14,7 @@ build/cluster_eco2/%: override THREADS = $(CLUSTER_THREADS)
 # The distance from every placed cell to its nearest spare and to the nearest spare of each kind of the whole kit,
 # in um, and the spares that an island with the whole kit holds for the cells that it serves. Islands are planned
 # inside those distances, because legalization moves spares off the island's point: planned at 30 um, 7 cells of
-# the top ended up to 30.8 um from a spare (trial run E7).
+# the top ended up to 30.8 um from a spare (trial run S7).
 SPARE_DISTANCE := 30
 SPARE_KIT_DISTANCE := 60
 SPARE_PLAN_DISTANCE := 26
@@ -58,7 +58,7 @@ $(TILE_ECO2)/eco2.odb: $(TILE_ECO2)/eco2.stamp
 tile-eco2-views: $(TILE_ECO2_VIEWS)/tct_tile.lef
 
 $(TILE_ECO2_VIEWS)/tct_tile.lef: $(TILE_ECO2)/eco2.odb flow/tile/views.tcl flow/eco2/same_abstract.py $(TILE_VIEWS)/tct_tile.lef
-	@rm -rf $(TILE_ECO2)/views_source $(TILE_ECO2_VIEWS) && mkdir -p $(TILE_ECO2)/views_source $(TILE_ECO2)/written
+	@mkdir -p $(TILE_ECO2)/views_source $(TILE_ECO2)/written
 	@ln -sfn ../eco2.odb $(TILE_ECO2)/views_source/route.odb
 	@for view in lef $(TILE_VIEW_CORNERS); do \
 	  FLOW_BLOCK=tile FLOW_STAGE=views FLOW_BUILD=$(TILE_ECO2)/views_source FLOW_THREADS=$(THREADS) \

@@ -136,7 +136,7 @@ foreach scan $scan_flops {
 
 # Hold on the new scan connections, repaired on placement estimates with every other cell and net held. The scan
 # input of the chain's next member is held too, since its driver is now a flop a few microns away. Without repair
-# the scan input of frozen met hold by 4.4 ps at FF (trial run E5).
+# the scan input of frozen met hold by 4.4 ps at FF (trial run S5).
 estimate_parasitics -placement
 set repair_nets [dict create]
 foreach term [concat [lmap scan $scan_flops {$scan findITerm SI}] [list $before]] {

@@ -70,8 +70,9 @@ proc eco2_spare_tie {tie spares} {
 # Nets that must keep their wires: clock nets, port nets, nets on a macro's pins, constant nets, and nets whose
 # driver has less than the floors of setup or hold slack on extracted wires. No new cell may stand where such a net's
 # wire on M1 or M2 would cover its pins; any other net there is routed again. A port net routed again broke the die's
-# edge at its pin, a tile's pins lie above the layers that the tile routes on, and a repeater's net with 49 ps of
-# setup slack lost 34 ps when routed again (trial runs E2 to E5).
+# edge at its pin (trial run S1), a tile's pins lie above the layers that the top routes on below M5 (S3), a
+# repeater's net with 49 ps of setup slack lost 34 ps when routed again (S4), and with a floor of 100 ps the released
+# nets of one APB path lost 89 ps together (S9).
 set eco2_held {}
 
 proc eco2_mark_held {setup_floor hold_floor} {
