@@ -1,7 +1,8 @@
 # views of both levels for the die, written from the final databases, each read back once by the open tools. The
 # final files are named by content stamps alone, so a missing one stops the hand-off and is never rebuilt here. The
-# top handed off is release 1.1's, the change on the routed top of release 1.0 (flow/eco1.mk); release 1.0's top
-# is handed off by handoff-1.0.
+# defaults below hand off release 1.1, release 1.0's tile with the change on the routed top of release 1.0
+# (flow/eco1.mk); a later release sets its own files before them (flow/eco2_handoff.mk). Release 1.0's top is
+# handed off by handoff-1.0.
 HANDOFF ?= build/handoff
 HANDOFF_TILE ?= $(HANDOFF)/tile
 HANDOFF_CLUSTER ?= $(HANDOFF)/cluster
@@ -20,16 +21,21 @@ handoff handoff-selftest: THREADS = 4
 HANDOFF_TILE_READ_ONLY ?=
 handoff_tile_written = $(if $(HANDOFF_TILE_READ_ONLY),,$(1))
 
-# final files of each level; the top's final database, its folder of final files and its floorplan's figures are
-# the changed top's unless set
-HANDOFF_TILE_DB := $(TILE)/route.odb
-HANDOFF_TILE_FINAL := $(HANDOFF_TILE_DB) $(TILE)/final/tct_tile.gds $(TILE)/final/tct_tile.v $(TILE)/final/tct_tile.def
+# final files of each level; the tile's are release 1.0's and the top's the changed top's unless set. The tile's
+# sessions open HANDOFF_TILE_BUILD, which holds the final database as route.odb and the final files under final/,
+# and the top's sessions take the tile's views from HANDOFF_CLUSTER_TILE_VIEWS.
+HANDOFF_TILE_DB ?= $(TILE)/route.odb
+HANDOFF_TILE_LAYOUT ?= $(TILE)/final
+HANDOFF_TILE_BUILD ?= $(TILE)
+HANDOFF_CLUSTER_TILE_VIEWS ?= $(TILE_VIEWS)
+HANDOFF_TILE_FINAL := $(HANDOFF_TILE_DB) $(HANDOFF_TILE_LAYOUT)/tct_tile.gds $(HANDOFF_TILE_LAYOUT)/tct_tile.v \
+  $(HANDOFF_TILE_LAYOUT)/tct_tile.def
 HANDOFF_CLUSTER_DB ?= $(ECO1_DB)
 HANDOFF_CLUSTER_LAYOUT ?= $(ECO1_LAYOUT)
 HANDOFF_CLUSTER_FIGURES ?= $(ECO1_FIGURES)
 HANDOFF_CLUSTER_FINAL := $(HANDOFF_CLUSTER_DB) $(HANDOFF_CLUSTER_FIGURES) $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.gds \
   $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.v $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.def \
-  $(TILE_VIEWS)/tct_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/tct_tile_$(corner).lib)
+  $(HANDOFF_CLUSTER_TILE_VIEWS)/tct_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLUSTER_TILE_VIEWS)/tct_tile_$(corner).lib)
 
 define handoff_need
 	@for file in $(1); do \
@@ -68,7 +74,7 @@ ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE_SPEF) &: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TILE)
 	@rm -f $(HANDOFF_TILE_SPEF)
-	@$(call handoff_spef,$(HANDOFF_LOGS)/tile_spef.log,$(TILE_LEFS),$(TILE)/final/tct_tile.def,$(HANDOFF_TILE)/tct_tile_ss.spef)
+	@$(call handoff_spef,$(HANDOFF_LOGS)/tile_spef.log,$(TILE_LEFS),$(HANDOFF_TILE_LAYOUT)/tct_tile.def,$(HANDOFF_TILE)/tct_tile_ss.spef)
 	cp $(HANDOFF_TILE)/tct_tile_ss.spef $(HANDOFF_TILE)/tct_tile_ff.spef
 endif
 
@@ -87,10 +93,13 @@ $(HANDOFF_CLUSTER_SOURCE)/spacing.coupled.spef: $(HANDOFF)/stamps/cluster.stamp 
 	ln -s $(abspath $(HANDOFF_CLUSTER_DB)) $(HANDOFF_CLUSTER_SOURCE)/spacing.odb
 	ln -s $(abspath $(HANDOFF_CLUSTER_FIGURES)) $(HANDOFF_CLUSTER_SOURCE)/floorplan.figures
 	ln -s $(abspath $(HANDOFF_CLUSTER_LAYOUT)) $(HANDOFF_CLUSTER_SOURCE)/final
-	ln -s $(abspath $(TILE_VIEWS)) $(HANDOFF_CLUSTER_SOURCE)/tile
+	ln -s $(abspath $(HANDOFF_CLUSTER_TILE_VIEWS)) $(HANDOFF_CLUSTER_SOURCE)/tile
 	ln -s $(abspath $(HANDOFF_CLUSTER)/tct_cluster_ss.spef) $@
 
-# abstracts and timing views, one corner a session
+# abstracts and timing views, one corner a session; a later release may check or replace the tile's views as they
+# are written (HANDOFF_TILE_VIEWS_AFTER, a recipe line)
+HANDOFF_TILE_VIEWS_AFTER ?=
+
 HANDOFF_TILE_VIEWS := $(HANDOFF_TILE)/tct_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/tct_tile_$(corner).lib)
 HANDOFF_CLUSTER_VIEWS := $(HANDOFF_CLUSTER)/tct_cluster.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLUSTER)/tct_cluster_$(corner).lib)
@@ -100,12 +109,13 @@ $(HANDOFF_TILE_VIEWS) &: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS)
 	@rm -f $(HANDOFF_TILE_VIEWS)
 	@for view in lef $(HANDOFF_CORNERS); do \
-	  FLOW_BLOCK=tile FLOW_STAGE=views FLOW_BUILD=$(TILE) FLOW_THREADS=$(THREADS) \
-	    FLOW_VIEW_SOURCE=$(basename $(notdir $(HANDOFF_TILE_DB))) FLOW_VIEW=$$view FLOW_VIEWS=$(HANDOFF_TILE) \
+	  FLOW_BLOCK=tile FLOW_STAGE=views FLOW_BUILD=$(HANDOFF_TILE_BUILD) FLOW_THREADS=$(THREADS) \
+	    FLOW_VIEW_SOURCE=route FLOW_VIEW=$$view FLOW_VIEWS=$(HANDOFF_TILE) \
 	    $(call pnr_run,$(HANDOFF_LOGS)/tile_views_$$view.log,flow/lib/run.tcl) > /dev/null \
 	    || { tail -5 $(HANDOFF_LOGS)/tile_views_$$view.log; rm -f $(HANDOFF_TILE_VIEWS); exit 1; }; \
 	  grep -h '^\(abstract\|timing view\)' $(HANDOFF_LOGS)/tile_views_$$view.log | sed 's/^/tile: /'; \
 	done
+	$(HANDOFF_TILE_VIEWS_AFTER)
 endif
 
 $(HANDOFF_CLUSTER_VIEWS) &: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER_SOURCE)/spacing.coupled.spef
@@ -122,7 +132,7 @@ $(HANDOFF_CLUSTER_VIEWS) &: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER_SO
 ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE)/tct_tile.gds $(HANDOFF_TILE)/tct_tile.v: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_TILE)
-	cp $(TILE)/final/$(notdir $@) $@
+	cp $(HANDOFF_TILE_LAYOUT)/$(notdir $@) $@
 endif
 
 $(HANDOFF_CLUSTER)/tct_cluster.gds $(HANDOFF_CLUSTER)/tct_cluster.v: $(HANDOFF)/stamps/cluster.stamp
@@ -159,7 +169,7 @@ $(HANDOFF_TILE_SDC) &: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TILE)
 	@rm -f $(HANDOFF_TILE_SDC)
 	@for mode in $(HANDOFF_MODES) budget; do \
-	  $(call handoff_sdc,tile,$(TILE),$$mode,$(HANDOFF_TILE)/tct_tile.$$mode.sdc) || { rm -f $(HANDOFF_TILE_SDC); exit 1; }; \
+	  $(call handoff_sdc,tile,$(HANDOFF_TILE_BUILD),$$mode,$(HANDOFF_TILE)/tct_tile.$$mode.sdc) || { rm -f $(HANDOFF_TILE_SDC); exit 1; }; \
 	done
 endif
 
@@ -171,25 +181,33 @@ $(HANDOFF_CLUSTER_SDC) &: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER_SOUR
 	    || { rm -f $(HANDOFF_CLUSTER_SDC); exit 1; }; \
 	done
 
-# scan chains, traced through the final netlists; the top's cross each tile through the tile's own list
+# scan chains, traced through the final netlists, or copies of them that a later release gives; the top's cross
+# each tile through the tile's own list
+HANDOFF_TILE_TRACED ?= $(HANDOFF_TILE_LAYOUT)/tct_tile.v
+HANDOFF_CLUSTER_TRACED ?= $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.v
+
 ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE)/tct_tile.scan_chains.txt: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_TILE)
-	@python3 flow/handoff/scan_chains.py --netlist $(TILE)/final/tct_tile.v --top tct_tile --out $@ \
+	@python3 flow/handoff/scan_chains.py --netlist $(HANDOFF_TILE_TRACED) --top tct_tile --out $@ \
 	  || { rm -f $@; exit 1; }
 endif
 
 $(HANDOFF_CLUSTER)/tct_cluster.scan_chains.txt: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_TILE)/tct_tile.scan_chains.txt
 	@mkdir -p $(HANDOFF_CLUSTER)
-	@python3 flow/handoff/scan_chains.py --netlist $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.v --top tct_cluster --out $@ \
+	@python3 flow/handoff/scan_chains.py --netlist $(HANDOFF_CLUSTER_TRACED) --top tct_cluster --out $@ \
 	  --block tct_tile=$(HANDOFF_TILE)/tct_tile.scan_chains.txt || { rm -f $@; exit 1; }
+
+# views that a later release adds
+HANDOFF_TILE_EXTRA_FILES ?=
+HANDOFF_CLUSTER_EXTRA_FILES ?=
 
 HANDOFF_TILE_FILES := tct_tile.gds tct_tile.lef $(foreach corner,$(HANDOFF_CORNERS),tct_tile_$(corner).lib) \
   tct_tile.v tct_tile.pg.v tct_tile_ss.spef tct_tile_ff.spef $(foreach mode,$(HANDOFF_MODES) budget,tct_tile.$(mode).sdc) \
-  tct_tile.scan_chains.txt
+  tct_tile.scan_chains.txt $(HANDOFF_TILE_EXTRA_FILES)
 HANDOFF_CLUSTER_FILES := tct_cluster.gds tct_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),tct_cluster_$(corner).lib) \
   tct_cluster.v tct_cluster.pg.v tct_cluster_ss.spef tct_cluster_ff.spef \
-  $(foreach mode,$(HANDOFF_MODES),tct_cluster.$(mode).sdc) tct_cluster.scan_chains.txt
+  $(foreach mode,$(HANDOFF_MODES),tct_cluster.$(mode).sdc) tct_cluster.scan_chains.txt $(HANDOFF_CLUSTER_EXTRA_FILES)
 
 handoff-views: $(call handoff_tile_written,$(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_FILES))) \
   $(addprefix $(HANDOFF_CLUSTER)/,$(HANDOFF_CLUSTER_FILES))
@@ -243,7 +261,7 @@ handoff-readback:
 	    || { echo "fault: $$chains has no chain list"; status=1; }; \
 	done; \
 	$(call handoff_tile_written,python3 flow/handoff/manifest.py --dir $(HANDOFF_TILE) --expect $(HANDOFF_TILE_FILES) --database $(HANDOFF_TILE_DB) \
-	  --layout $(TILE)/final/tct_tile.def --gds $(HANDOFF_TILE)/tct_tile.gds --signoff $(HANDOFF_SIGNOFF_TILE) \
+	  --layout $(HANDOFF_TILE_LAYOUT)/tct_tile.def --gds $(HANDOFF_TILE)/tct_tile.gds --signoff $(HANDOFF_SIGNOFF_TILE) \
 	  || status=1;) \
 	python3 flow/handoff/manifest.py --dir $(HANDOFF_CLUSTER) --expect $(HANDOFF_CLUSTER_FILES) \
 	  --database $(HANDOFF_CLUSTER_DB) --layout $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.def --gds $(HANDOFF_CLUSTER)/tct_cluster.gds \
@@ -251,18 +269,22 @@ handoff-readback:
 	if [ $$status -ne 0 ]; then echo "handoff: read-back failed"; else echo "handoff: every view read back"; fi; \
 	exit $$status
 
-# release 1.0's top on the same tile, into a folder of its own, with the tile's views as the hand-off above wrote
-# them
+# release 1.0's top on release 1.0's tile, into a folder of its own, with the tile's views as the hand-off of
+# release 1.1 wrote them (HANDOFF_RELEASE_1_0_TILE, the hand-off above unless set)
 HANDOFF_RELEASE_1_0 ?= build/handoff_1.0
-handoff_release_1_0 = HANDOFF=$(HANDOFF_RELEASE_1_0) HANDOFF_TILE=$(HANDOFF_TILE) HANDOFF_TILE_READ_ONLY=1 \
+HANDOFF_RELEASE_1_0_TILE ?= $(HANDOFF_TILE)
+handoff_release_1_0 = HANDOFF=$(HANDOFF_RELEASE_1_0) HANDOFF_TILE=$(HANDOFF_RELEASE_1_0_TILE) HANDOFF_TILE_READ_ONLY=1 \
   HANDOFF_CLUSTER_DB=$(CLUSTER)/spacing.odb HANDOFF_CLUSTER_LAYOUT=$(CLUSTER)/final \
-  HANDOFF_CLUSTER_FIGURES=$(CLUSTER)/floorplan.figures HANDOFF_SIGNOFF_CLUSTER=$(SIGNOFF_OUT)/cluster
+  HANDOFF_CLUSTER_FIGURES=$(CLUSTER)/floorplan.figures HANDOFF_SIGNOFF_CLUSTER=$(SIGNOFF_OUT)/cluster \
+  HANDOFF_CLUSTER_TILE_VIEWS=$(TILE_VIEWS) HANDOFF_CLUSTER_TRACED=$(CLUSTER)/final/tct_cluster.v \
+  HANDOFF_TILE_EXTRA_FILES= HANDOFF_CLUSTER_EXTRA_FILES=
 
 .PHONY: handoff-1.0
 
 handoff-1.0:
-	@for file in $(HANDOFF_TILE_FILES); do \
-	  [ -s $(HANDOFF_TILE)/$$file ] || { echo "fault: the tile's hand-off view $(HANDOFF_TILE)/$$file is missing"; exit 1; }; \
+	@for file in $(filter-out $(HANDOFF_TILE_EXTRA_FILES),$(HANDOFF_TILE_FILES)); do \
+	  [ -s $(HANDOFF_RELEASE_1_0_TILE)/$$file ] \
+	    || { echo "fault: the tile's hand-off view $(HANDOFF_RELEASE_1_0_TILE)/$$file is missing"; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory handoff $(handoff_release_1_0)
 
