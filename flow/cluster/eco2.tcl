@@ -2,10 +2,18 @@
 # of release 1.1 swapped for scan flops and put on the nearest chain, with every start cell locked and the clock
 # wires held; only the nets of the change are routed
 source flow/cluster/session.tcl
+
+# the top's nets across the tiles run on M7 and keep their wires: routed again, one of them ran beside the operand
+# wire of g_tile[1].u_tile/op_data[86], added 11 fF to it and broke its slew limit at sign-off (trial run S10)
+set eco2_held_layer M7
 source flow/eco2/common.tcl
 
-# hold kept in hand on the new scan connections, in ps, on placement estimates
+# hold kept in hand on the new scan connections, in ps, slew in percent of the limit, on placement estimates, and
+# the longest wire in um. The data input of stage[0] hangs 180 um from its tap, which the estimates on M6 time well
+# inside its slew limit while sign-off read 0.332 ns against 0.32 (trial run S13).
 set eco2_scan_hold_margin 15
+set eco2_scan_slew_margin 20
+set eco2_scan_wire_length 100
 
 set ::clock_tree_built 1
 read_db $::env(FLOW_ECO_START)
@@ -134,12 +142,14 @@ foreach scan $scan_flops {
   puts "eco2: [$scan getName] moved [format %.3f [expr {abs([flow_microns $x] - $px) + abs([flow_microns $y] - $py)}]] um"
 }
 
-# Hold on the new scan connections, repaired on placement estimates with every other cell and net held. The scan
-# input of the chain's next member is held too, since its driver is now a flop a few microns away. Without repair
-# the scan input of frozen met hold by 4.4 ps at FF (trial run S5).
+# Slew and hold on the scan flops' data and scan inputs, repaired on placement estimates with every other cell and
+# net held. The scan input of the chain's next member is repaired too, since its driver is now a flop a few microns
+# away. Without repair the scan input of frozen met hold by 4.4 ps at FF (trial run S5), and the data input of
+# stage[0], at the end of a long net from its tap, broke the slew limit at sign-off (S10).
 estimate_parasitics -placement
 set repair_nets [dict create]
-foreach term [concat [lmap scan $scan_flops {$scan findITerm SI}] [list $before]] {
+foreach term [concat [lmap scan $scan_flops {$scan findITerm SI}] [lmap scan $scan_flops {$scan findITerm D}] \
+  [list $before]] {
   dict set repair_nets [[$term getNet] getName] 1
 }
 set cells_before [dict create]
@@ -158,6 +168,7 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+repair_design -slew_margin $eco2_scan_slew_margin -max_wire_length $eco2_scan_wire_length
 repair_timing -hold -hold_margin $eco2_scan_hold_margin
 foreach inst $held_cells { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }

@@ -74,8 +74,36 @@ proc eco2_spare_tie {tie spares} {
 # repeater's net with 49 ps of setup slack lost 34 ps when routed again (S4), and with a floor of 100 ps the released
 # nets of one APB path lost 89 ps together (S9).
 set eco2_held {}
+set eco2_high_nets {}
+if {![info exists eco2_held_layer]} {
+  set eco2_held_layer M5
+}
+
+# nets with wires on eco2_held_layer or above: long nets, which the tile can't route again on its layers, and the
+# top's nets across the tiles on M7
+proc eco2_mark_high_nets {} {
+  set ::eco2_high_nets [dict create]
+  set level [[[[ord::get_db] getTech] findLayer $::eco2_held_layer] getRoutingLevel]
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getRoutingLevel] >= $level} {
+        dict set ::eco2_high_nets [$net getName] 1
+        break
+      }
+    }
+  }
+  puts "eco2: [dict size $::eco2_high_nets] nets with wires on $::eco2_held_layer or above held"
+}
 
 proc eco2_mark_held {setup_floor hold_floor} {
+  eco2_mark_high_nets
   set ::eco2_held [dict create]
   set held 0
   foreach net [[ord::get_db_block] getNets] {
@@ -100,6 +128,9 @@ proc eco2_mark_held {setup_floor hold_floor} {
 
 proc eco2_held_net {net} {
   if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] || [dict exists $::eco2_held [$net getName]]} {
+    return 1
+  }
+  if {[dict exists $::eco2_high_nets [$net getName]]} {
     return 1
   }
   foreach term [$net getITerms] {

@@ -117,6 +117,33 @@ puts $file [join [lsort [dict keys $routed]] \n]
 close $file
 puts "eco2 route: $held nets held, [dict size $routed] to route"
 
+# a level may keep the change's wires off some places (eco2_route_obstructions, defined by the level's stage)
+if {[llength [info procs eco2_route_obstructions]]} {
+  eco2_route_obstructions
+}
+
+# The change's wires keep a track away from the clock wires on the tree's layers, so that they add no coupling to the
+# clock: a released net routed beside a clock net of the collector added 7 fF to it and took 12 ps of hold from a
+# scan path that it clocks (trial run S8).
+set tech [[ord::get_db] getTech]
+set clock_level [[$tech findLayer $clock_min_routing_layer] getRoutingLevel]
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![$net isSpecial]} continue
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] < $clock_level} continue
+      set pitch [$layer getPitch]
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+        [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]
+      incr kept
+    }
+  }
+}
+puts "eco2 route: $kept clock wire pieces kept a track clear"
+
 # clock nets keep to the tree's layers where the change may route on them
 set tech [[ord::get_db] getTech]
 set clock_bottom $clock_min_routing_layer
