@@ -206,23 +206,32 @@ cluster-early: build/cluster/synth/tct_cluster.v
 	signoff run signoff/cluster.toml --early build/cluster/synth/tct_cluster.v
 
 
-# the whole sign-off of release 1.1, outside CI: both levels of release 1.0 from RTL to GDS, the change on the
-# routed top with its proof, the sign-off command on the tile and on the changed top with the release bars, the
-# project's own checks and the hand-off views. Each line runs its lanes side by side. The changed top's checks run
-# one after another, because each writes the patched sources' stamp anew. Its sign-off starts after the tile's,
-# whose power and judged GDS it reads when it starts. The release top's own sign-off (cluster-signoff) is left out.
+# The whole sign-off of release 1.2, outside CI: both levels of release 1.0 from RTL to GDS, release 1.1's change on
+# the routed top, release 1.2's change on both routed levels, the sign-off command on both levels of release 1.2 with
+# the release bars, the project's own checks and the hand-off views. Each line runs its lanes side by side. The top's
+# sign-off starts after the tile's, whose power and judged GDS it reads when it starts. The sign-off runs of releases
+# 1.0 and 1.1 are left out (tile-signoff, cluster-signoff, eco1-signoff).
 SIGNOFF_BARS ?= --release
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_CLUSTER_CORES ?= 10
 
-SIGNOFF_TILE_CHECKS := tile-scan,tile-scan-selftest,tile-march,tile-march-selftest
-SIGNOFF_ECO1_PROOF := eco1-equiv,eco1-equiv-selftest
-SIGNOFF_ECO1_CHECKS := eco1-scan,eco1-scan-selftest,eco1-march,eco1-march-selftest,eco1-reset-check,eco1-reset-check-selftest
-SIGNOFF_ECO1_VIEWS := eco1-cluster-handoff,eco1-cluster-handoff-selftest
-SIGNOFF_BOTH_CHECKS := eco1-flat-timing,eco1-flat-timing-selftest,eco1-capture-hold,eco1-capture-hold-selftest \
-  eco1-ir-sum,eco1-ir-sum-selftest eco1-clock-figures,eco1-clock-figures-selftest handoff,handoff-selftest
+# a lane of targets, written one target a word
+comma := ,
+space := $(subst x,,x) $(subst x,,x)
+signoff_lane = $(subst $(space),$(comma),$(strip $(1)))
 
-.PHONY: tile-signoff cluster-signoff eco1-signoff
+SIGNOFF_LAYOUTS := $(call signoff_lane,cluster-final eco1-final tile-eco2-final eco2-final)
+SIGNOFF_TILE_CHECKS := $(call signoff_lane,tile-eco2-equiv tile-eco2-equiv-selftest tile-eco2-scan tile-eco2-scan-selftest \
+  tile-eco2-march tile-eco2-march-selftest tile-eco2-views-selftest)
+SIGNOFF_ECO2_CHECKS := $(call signoff_lane,eco2-equiv eco2-equiv-selftest eco2-scan-chains eco2-scan-chains-selftest \
+  eco2-scan eco2-scan-selftest eco2-march eco2-march-selftest eco2-reset-check eco2-reset-check-selftest \
+  tile-eco2-targets tile-eco2-targets-selftest tile-eco2-check tile-eco2-check-selftest eco2-check eco2-check-selftest \
+  eco2-reach eco2-reach-selftest)
+SIGNOFF_BOTH_CHECKS := $(call signoff_lane,eco2-flat-timing eco2-flat-timing-selftest eco2-capture-hold \
+  eco2-capture-hold-selftest) $(call signoff_lane,eco2-ir-sum eco2-ir-sum-selftest) \
+  $(call signoff_lane,eco2-clock-figures eco2-clock-figures-selftest) $(call signoff_lane,handoff handoff-selftest)
+
+.PHONY: tile-signoff cluster-signoff eco1-signoff tile-eco2-signoff eco2-signoff
 
 tile-signoff:
 	signoff run signoff/tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_BARS)
@@ -233,12 +242,18 @@ cluster-signoff:
 eco1-signoff:
 	signoff run signoff/cluster_eco1.toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
 
+tile-eco2-signoff:
+	signoff run signoff/tile_eco2.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_BARS)
+
+eco2-signoff:
+	signoff run signoff/cluster_eco2.toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
+
 signoff:
 	@tests/landing.sh tile-final,cluster-tile-snapshot,check-cell-models || exit 1; \
+	tests/landing.sh $(SIGNOFF_LAYOUTS) || exit 1; \
 	status=0; \
-	tests/landing.sh tile-signoff $(SIGNOFF_TILE_CHECKS) cluster-final @cluster-final,tile-targets,eco1-final \
-	  @eco1-final,$(SIGNOFF_ECO1_PROOF),$(SIGNOFF_ECO1_CHECKS),$(SIGNOFF_ECO1_VIEWS) || status=1; \
-	tests/landing.sh eco1-signoff || status=1; \
+	tests/landing.sh tile-eco2-signoff $(SIGNOFF_TILE_CHECKS) $(SIGNOFF_ECO2_CHECKS) || status=1; \
+	tests/landing.sh eco2-signoff || status=1; \
 	tests/landing.sh $(SIGNOFF_BOTH_CHECKS) || status=1; \
 	exit $$status
 
@@ -279,9 +294,9 @@ FORCE:
 include flow/cluster.mk
 include flow/eco1.mk
 include flow/eco2.mk
--include flow/eco2_bench.mk
--include flow/eco2_checks.mk
--include flow/eco2_handoff.mk
+include flow/eco2_bench.mk
+include flow/eco2_checks.mk
+include flow/eco2_handoff.mk
 
 include flow/check/checks.mk
 include tools/checks.mk
