@@ -8,7 +8,10 @@ come from the review of the first plan and DR-14 to DR-17 from a second
 review of the revised plan. DR-18 was found by the cluster testbench during
 the first full pass. DR-19 to DR-27 come from a review of the memory test
 refusal of release 1.1, made on its interface text alone while the RTL change
-was a first draft, which then took the fixes. Runs named here are runs of the cluster
+was a first draft, which then took the fixes. DR-28 to DR-32 come from a
+review of release 1.2's spare-cell plan and scan change against the
+requirements and release 1.1's change, made on the plan's text before the
+recorded layouts. Runs named here are runs of the cluster
 testbench unless they are marked as tile runs. Every named testbench run
 passes at the latest functional sign-off of its level. A check marked
 planned does not exist yet.
@@ -252,7 +255,9 @@ planned does not exist yet.
        until running reads 1. The behaviour is that of release 1.0 and the
        RTL of the controller is unchanged.
      - fixed (document)
-     - none: the bench raises ``mbist_mode`` long before its start write
+     - cluster bench of release 1.2, runs mbist_fault: a start written before
+       ``mbist_mode`` rises leaves MBIST at 00000006, and the start written
+       again runs
    * - DR-23
      - The refusal window was given as from the cycle after the rise to the
        cycle after the fall in one place and as R + 1 to F in another.
@@ -291,4 +296,63 @@ planned does not exist yet.
      - An exponent LOAD completes normally across a test, and the sentence
        is limited to memory test.
      - fixed (document)
-     - none
+     - cluster bench of release 1.2, run mbist: an exponent LOAD with its
+       first line in flight at the rise, checked beat by beat after the test
+   * - DR-28
+     - The island distance was derived with an LVT ``INVx2`` driving the
+       detour, but a metal-only fix cannot resize the existing driver. A
+       register's ``DFFHQNx1`` (RVT, 7.8 kΩ at SS) into 30 µm of wire gives
+       98 ps of slew, and with the spare's slower response the detour costs
+       about 110 ps, not 61 ps.
+     - serious
+     - The floorplan gives both figures, 61 ps for an LVT driver and 110 ps
+       for a register, and 116 ps and about 200 ps for a spare of the whole
+       kit at 60 µm, and takes the budget from the endpoints that can afford
+       them at SS. A path with less slack needs a nearer spare or a spare
+       buffer beside its driver.
+     - fixed (document)
+     - the final stage of each level counts the endpoints by setup slack
+       against those delays (``eco2.endpoints.rpt``)
+   * - DR-29
+     - The island table came from the trial planned at 30 µm, in which
+       legalization left 7 cells of the top up to 30.8 µm from a spare, and
+       the text allowed a spare beyond 30 µm.
+     - serious
+     - Islands are planned at 26 µm, and every placed cell is checked within
+       30 µm of a spare on the final placement. The counts and goals come
+       from the recorded layouts.
+     - fixed
+     - ``make eco2-reach``, seen failing with a distance of 5 µm
+   * - DR-30
+     - Reach held for a spare of any kind only. The four-spare islands that
+       fill the top's margins and channels hold no flop, XOR, AND-OR or
+       OR-AND, and a cell there could be 35 µm or more from one (up to
+       430 µm in the trial layout).
+     - serious
+     - Islands with the whole kit are planned first, until every cell has
+       one within 52 µm, checked at 60 µm for each kind of the kit; the
+       four-spare islands then bring a spare within 30 µm.
+     - fixed
+     - ``make eco2-reach``, each kind of the kit against 60 µm
+   * - DR-31
+     - Inserting three inverting scan flops flips the polarity of every
+       later flop of that chain and lengthens it to 1,572, while the
+       integration notes kept release 1.0's chain table. The ``_scan``
+       names also match no register of the start netlist by name, which
+       leaves a proof that pairs registers undecided.
+     - serious
+     - The order files are traced again from the routed netlists and the
+       scan connection table names the new lengths. The equivalence proof
+       of the top maps the three registers to their scan flops.
+     - fixed
+     - ``make eco2-scan-chains``, ``eco2-scan`` and ``eco2-equiv``
+   * - DR-32
+     - "M1 and the layers above it" let a tile fix use M7, where the top's
+       result wires cross the tiles, and M8 and M9, which carry the supply.
+     - minor
+     - A metal-only change keeps to M1 to M6 inside the tile's released
+       obstructions, with its pins unchanged, and to M1 to M7 at the top,
+       and never touches M8 or M9.
+     - fixed (document)
+     - none until that change's own sign-off, whose [frozen] table can hold
+       the other layers

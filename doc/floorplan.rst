@@ -531,6 +531,372 @@ clock arrival, which is the reference of their 400 ps budgets. ``pclk``
 enters on the south edge next to the APB slave, and the test clock mux stands
 beside the slave.
 
+Spare cells
+===========
+
+From release 1.2 both levels carry spare cells, so that a small logic fix can
+be made in the metal layers alone. The spares stand in islands among the
+logic they would serve. Every placed standard cell has a spare within 30 µm
+and a spare of each kind of the whole kit within 60 µm. A spare's inputs are
+tied low and its output is left open, so it has no function until a fix
+wires it in.
+
+Kit
+---
+
+Gates are LVT, because a fix that takes a spare adds wire to a path, and the
+fastest cell leaves the most time for that wire (see Island distance). Flops
+are RVT, as are most of the design's registers, so a spare flop has the
+clock-to-output delay and hold of the registers around it. NAND2, NOR2,
+XOR2, XNOR2 and AO22 come at x1, the smallest drive that the flow uses.
+Inverters and buffers come at x2, and at x4 in the larger islands, to drive
+the wire of a detour. AND2, OR2 and OA22 come at x2, the smallest that the
+kit offers.
+
+There are two kinds of island. A whole island holds the eight kinds of the
+base kit once. It serves the cells that are nearer to it than to any other
+whole island, and where 1% of them, rounded, is more than eight, it holds
+that many: the base kit followed by the extras in the order of the table,
+which starts again after the twelfth. A small island holds four spares
+(INVx2, BUFx2, NAND2x1 and NOR2x1), enough to invert, buffer or gate a
+signal. Small islands fill the gaps between whole islands, mostly among the
+port buffers on the level's edges and the repeaters in the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Base kit
+     - Small island
+     - Place among the extras
+   * - Inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 1
+     - 1
+     - 5
+   * - Inverter
+     - ``INVx4_ASAP7_75t_L``
+     -
+     -
+     - 1
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 1
+     -
+   * - Buffer
+     - ``BUFx4_ASAP7_75t_L``
+     -
+     -
+     - 4
+   * - NAND
+     - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - 1
+     - 2
+   * - NOR
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 1
+     - 3
+   * - AND-OR
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     -
+     - 9
+   * - OR-AND
+     - ``OA22x2_ASAP7_75t_L``
+     - 1
+     -
+     - 10
+   * - XOR
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     -
+     -
+   * - XNOR
+     - ``XNOR2x1_ASAP7_75t_L``
+     -
+     -
+     - 8
+   * - AND
+     - ``AND2x2_ASAP7_75t_L``
+     -
+     -
+     - 6
+   * - OR
+     - ``OR2x2_ASAP7_75t_L``
+     -
+     -
+     - 7
+   * - Flop
+     - ``DFFHQNx1_ASAP7_75t_R``
+     -
+     -
+     - 11
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     -
+     - 12
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - one for up to 12 spares
+     - one
+     -
+
+Every input of a spare is on the output of a ``TIELOx1`` of its island, and
+every output is open. The flops' D, SI, SE and CLK pins are tied like the
+gates' inputs, so a spare flop hangs on no clock net and is on no scan chain.
+Spares are named ``spare_<island>_<n>``, ties ``spare_tie_<island>_<k>`` and
+tie nets ``spare_low_<island>_<k>``, since a netlist may not give a cell and
+a net the same name.
+
+Island distance
+---------------
+
+A fix that takes a spare at distance D from the logic routes a net out to the
+spare and back, which adds about 2D of wire. The added delay at SS is
+estimated by Elmore's formula with the platform's signal wire
+(r = 32.3 Ω/µm, c = 0.173 fF/µm), an LVT ``INVx2`` driving the net out
+(R_d about 2.5 kΩ, the slope of its SS delay table), an LVT ``NAND2x1`` spare
+driving back (R_s = 5.1 kΩ) and about 17 ps of the spare's own delay (t_s),
+with D in µm:
+
+  t = (R_d + R_s) · c · D + r · c · D² + t_s = 1.315 D + 0.00559 D² + 17 ps
+
+At D = 30 µm this is 61 ps, about 6% of the 1.0 ns period. A metal-only
+fix cannot resize the cell that drives the detour, and a register is often
+that cell: a ``DFFHQNx1`` (RVT, about 7.8 kΩ) gives the spare about 98 ps of
+slew at 30 µm, and with the spare's slower response (about 38 ps) the detour
+costs about 110 ps. The complex kinds (flop, XOR, AND-OR, OR-AND) stand in
+the whole islands only and are allowed twice the distance, 60 µm, where the
+same formula gives 117 ps from an LVT driver and about 190 ps from a
+register.
+
+The budget is taken from the slack that the level's paths have at SS. The
+final stage of each level counts the timed endpoints whose setup slack covers
+each of these delays (``eco2.endpoints.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Timed endpoints
+     - At least 61 ps
+     - At least 110 ps
+     - At least 116 ps
+     - At least 200 ps
+     - Run
+   * - Tile
+     - 13,566
+     - 99.9%
+     - 97.0%
+     - 96.7%
+     - 90.5%
+     - S10
+   * - Top
+     - 15,135
+     - 99.6%
+     - 98.6%
+     - 98.5%
+     - 95.1%
+     - S10
+
+A fix on a path with less slack than the delay that its spare adds needs a
+nearer spare or a spare buffer beside the driver. The paths into the macros'
+inputs, which must keep 50 ps of slack at the pins, count among those.
+
+Every placed standard cell must have a spare within 30 µm, and a spare of each
+kind of the whole kit within 60 µm, measured along x and y as wires run, on
+the final placement (``make eco2-reach``). Legalization moves spares off their
+island's point, so the islands are planned inside those distances, at 26 µm
+and 52 µm: planned at 30 µm, 7 cells of the top ended up to 30.8 µm from a
+spare (trial run S7).
+
+Island placement
+----------------
+
+The islands follow the data flow. Each region of the logic gets a first
+island (its seed) at the region's register nearest the centre of the
+region's registers, so that it stands among the region's flops and the logic
+between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Instances
+   * - Tile
+     - Load unit and operand ports
+     - ``u_load``, ``u_operand_ports``
+   * - Tile
+     - Read select and gather network
+     - ``u_gather``, ``g_read``
+   * - Tile
+     - Array
+     - ``u_array``
+   * - Tile
+     - Exponent registers
+     - ``u_exponents``
+   * - Tile
+     - Writeback
+     - ``u_writeback``
+   * - Tile
+     - Controller and BIST engine
+     - ``u_control``, ``u_bist``
+   * - Top
+     - Router
+     - ``u_router``
+   * - Top
+     - Broadcast
+     - ``u_broadcast``
+   * - Top
+     - Collector
+     - ``u_collector``
+   * - Top
+     - APB slave and register block
+     - ``u_apb_slave``, ``u_regs``
+   * - Top
+     - MBIST controller
+     - ``u_mbist``
+
+In the top the router's seed stands by the notch, the broadcast's in the
+channels and the collector's among the column heads. A region whose registers
+are spread over the level, such as the MBIST controller with a return
+register near each tile, gets its seed near the middle of the spread.
+The seeds are whole islands. Further whole islands are then added one at a
+time, each where it covers the most cells still out of reach, at the
+standard cell nearest that place, until every placed standard cell has a
+whole island's point within 52 µm. Small islands are then added the same
+way until every cell has an island point within 26 µm. Each island's spares
+and ties are legalized into free sites near its point, with every cell of the
+routed layout locked (see Base-layer change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole islands
+     - Small islands
+     - Spares
+     - Ties
+     - Standard cells
+     - Spares per cell
+     - Farthest cell from a spare
+     - Farthest cell from a kind of the kit
+     - Farthest spare from its point
+     - Run
+   * - Tile
+     - 12
+     - 15
+     - 361
+     - 45
+     - 29,309
+     - 1.23%
+     - 26.3 µm
+     - 53.7 µm (XOR2)
+     - 7.1 µm
+     - S10
+   * - Top
+     - 35
+     - 55
+     - 616
+     - 100
+     - 29,284
+     - 2.10%
+     - 26.7 µm
+     - 57.1 µm (XOR2)
+     - 22.2 µm
+     - S10
+
+The standard cells are those of the routed layout without fillers, decaps and
+tap cells, and the top's are its own, without the tiles. The top holds about
+2% because many of its islands serve few cells in its margins, channels and
+strips: its whole islands hold at least eight spares and its small islands
+four, which is more than 1% of the cells they serve.
+
+.. figure:: images/tile_eco2_islands.png
+   :width: 60%
+
+   The tile of run S10, with placed cells in grey, macros in blue, spare cells
+   in red and each island's planned reach as a red outline
+   (``make eco2-pictures``).
+
+.. figure:: images/cluster_eco2_islands.png
+   :width: 80%
+
+   The top of run S10, drawn as the tile above, with the tiles in blue.
+
+Size of a fix
+-------------
+
+A metal-only fix is expected to change a few gates in one region: up to about
+10 cells within the reach of one island, and a few tens over the level. The
+islands' reaches overlap (see the pictures above), so a cell often has more
+than one island within reach, and a whole island holds every kind of the
+base kit. A change of release 1.1's size is beyond any metal-only change.
+Its cones held 642 cells, mostly in the router, and it added 784 cells, more
+than the 616 spares of the whole top, of which 127 stand within 30 µm of a
+router register (run S10). Such a change is made on the base layers, as
+release 1.1 was.
+
+Metal-only changes
+------------------
+
+A metal-only change may alter wires and vias from M1 up, and never the base
+layers, so every cell keeps its place. In the tile it keeps to M1 to M6
+inside the released abstract's obstructions, with the pins unchanged,
+because the top's wires cross the tiles on M7. At the top it keeps to M1 to
+M7. Neither touches M8 or M9, which carry the supply. In ASAP7 the cells'
+pins are on M1. A spare is therefore taken on M1 and M2, by cutting its inputs
+off the tie net and wiring them to the logic, and by wiring its output to its
+loads. A spare flop taken into use needs its clock pin on a clock net, and
+stays off the scan chains unless its SI and SE pins are wired into a chain.
+A change in the tile changes all eight tiles, since the top places the same
+tile cell eight times. The spares of each level are listed for the chip team
+in the hand-off (``tct_tile.spares.txt``, ``tct_cluster.spares.txt``) with
+their cell, place and island.
+
+Base-layer change
+-----------------
+
+Release 1.2 put the spares into the routed layouts of the release before as a
+base-layer change, the tile's into release 1.0's routed tile and the top's
+into release 1.1's changed top, together with the top's three new scan flops
+(see the specification, section Release 1.2). The new cells were legalized
+into free sites with every cell of the routed layout locked, and only the
+nets of the change were routed.
+
+Some nets keep their wires exactly (held nets):
+
+* clock nets,
+* port nets,
+* nets on a pin of a macro (tile) or of a tile (top),
+* constant nets,
+* nets whose driver has less than 250 ps of setup or 30 ps of hold slack on
+  extracted wires.
+
+No new cell may stand under a held net's wires on M1 or M2, which are
+placement blockages while the new cells are legalized. A port net routed
+again broke the level's edge at its pin (trial run S1), and a repeater's net
+with 49 ps of setup slack lost 34 ps when it was routed again (S4). With a
+setup floor of 100 ps, the nets of one path between the APB slave and the
+register block were released one by one and lost 89 ps together (S9). Any
+other net whose M1 or M2 wires cover a new cell's pin, or any part of a new
+flop, is routed again with the nets of the change: 330 nets in the tile and
+389 in the top (run S10). The one held net that is routed again is the top's
+clock leaf net of the three new scan flops, because it gains their clock
+pins.
+
+The tile routes the change on M2 to M4, and M5 and M6 keep their wires. The
+top routes it on M2 to M7, because the nets released in the router's and
+the collector's crowded regions did not fit below M5 (global routing
+overflowed on M2 to M4 in trial run S3). The top's clock leaf net keeps to
+the tree's layers, M4 to M7.
+
 Estimates
 =========
 

@@ -1011,27 +1011,36 @@ where its setup slack before the change is under 100 ps, its driver is more
 than 15 µm from the reading cell, or the new netlist gives it more than four
 loads. Gates of the old cones that then drive nothing are removed.
 
-The change's own targets are set on the figures of the frozen check, from the
-cone size C = 642:
+The change's own targets are set on the figures of the frozen check, from
+the island plan (tile 361 spares and 45 ties, top 616 spares and 100 ties,
+run S10) and the scan change:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Target
+     - Tile
+     - Top
      - Derivation
    * - cells added
-     - at most 835
-     - The cones, with taps and repair buffers within 30% of C (1.3 C).
+     - at most 406
+     - at most 727
+     - The spares and ties of the island plan, and in the top the three scan
+       flops and at most eight hold buffers, two on each of the four new
+       scan connections.
    * - cells removed
-     - at most 642
-     - The old cones compute the same registers and are no larger than the
-       new ones (C).
+     - 0
+     - at most 3
+     - The three plain registers of the top. The tile loses no cell.
    * - cells moved, cells resized
+     - 0
      - 0
      - Every start cell is locked in placement and held from repair.
    * - nets rerouted
-     - at most 1,926
-     - One new net for each added cell (1.3 C), one removed net for each
-       removed cell (C), and the old nets that gain or lose a pin or must
-       make room for a new cell's pins (0.7 C), 3 C in all.
+     - at most 451
+     - at most 847
+     - One net for each added cell, for a net whose wires must make room
+       for its pins, and the change's own nets: the tile's 45 tie nets, and
+       in the top the 100 tie nets and at most 20 nets of the scan change
+       (the scan flops' data, clock, output and scan enable nets, the chain
+       nets and the hold buffers' nets, 12 in run S10).

@@ -1,0 +1,139 @@
+===========
+Release 1.2
+===========
+
+Release 1.2 adds spare cells to both levels and puts release 1.1's three new
+registers on the top's scan chains, as one base-layer change on the routed
+layouts (the specification's section Release 1.2 and the floorplan's section
+Spare cells). ``make tile-eco2-final`` places the tile's spares into release
+1.0's routed tile, and ``make eco2-final`` places the top's spares and scan
+flops into release 1.1's changed top (``flow/eco2/``, ``flow/tile/eco2*.tcl``,
+``flow/cluster/eco2*.tcl``). The bench cases that release 1.1 left open are a
+patch of their own, ``eco/bench2.patch``.
+
+Trial runs
+==========
+
+The stages were worked out in trial runs S1 to S10 on the released routed
+layouts of both levels, judged by the flow's own extraction and, from S6 on,
+by the sign-off command's frozen check. Their logs were overwritten run by
+run, so only the figures below, read from each run's reports when it ended,
+are kept. A stage takes about 30 s at the tile and a minute at the top.
+
+* The tile's first route (S1) left five router markers: two port nets whose
+  wires lay over new cells were routed again and reached past the die's edge
+  at their pins, and a held wire on M2 crossed a new flop's own M2 shapes.
+  Clock and port nets now keep their wires, and no new cell may stand under
+  them on M1 or M2. A held wire anywhere over a new flop is routed again. The
+  route then closed with no marker.
+* The abstract written from the changed tile differed from the release's (S2)
+  only in the order of its pins, since a database read from DEF lists the
+  supply pins first. The abstract is now compared pin by pin, and the
+  release's file is the view, so the top reads the tile exactly as before.
+* At the top, the database read from DEF had lost the floorplan's supply
+  rules, so every new cell's supply pins stayed open. The nets on the tiles'
+  pins, which lie on M5, could not be routed below M5 (GRT-0029), and the
+  released nets in the router's and the collector's regions overflowed global
+  routing on M2 to M4 (S3). The supply pins are joined by name again, nets on
+  a macro's pins are held, and the top routes the change on M2 to M7.
+* The top's setup slack fell from 32.0 to 21.7 ps (S4): a repeater's net with
+  49 ps of setup slack (``load_slew16651``) was routed again beside a new
+  island and lost 34 ps. Nets whose driver has less setup slack than a floor
+  (100 ps at first) now keep their wires.
+* Holding every net (S5) rerouted only the change's 93 nets and kept the
+  top's setup at 32.0 ps, but legalization took spares up to 40.6 µm from
+  their island, and the new scan input of frozen met hold by only 4.4 ps at
+  FF. The slack floors were kept, and the new scan connections are repaired
+  for hold with 15 ps in hand on placement estimates (two buffers).
+* Swapping each register for a scan flop under its own name gave the frozen
+  check three resized and three moved cells (S6). Each scan flop is now a new
+  instance, named after the register with ``_scan``, and the plain register
+  is removed: nothing of the start layout moves or changes size. The tie nets
+  had taken the tie cells' names, which a netlist may not give twice.
+* The first plan (islands every 30 µm, S7) left 7 cells of the top up to
+  30.8 µm from a spare after legalization, and a review of the plan (DR-28 to
+  DR-32) showed that the four-spare islands left cells of the top up to
+  430 µm from a flop, XOR, AND-OR or OR-AND. The plan now puts islands with
+  the whole kit within 52 µm of every cell and four-spare islands within
+  26 µm, and ``make eco2-reach`` checks 30 µm to a spare and 60 µm to each
+  kind of the kit on the final placement (S8 and on).
+* With the two kinds of island, the top's setup slack fell to 11.4 ps (S9):
+  the seven repeaters of one path from the APB slave to the register block
+  (``u_apb_slave.address[4]`` to ``u_regs.access_address[4]``, 100.1 ps of
+  slack) each had just over 100 ps at its driver, were all released, and lost
+  89 ps together. The setup floor is now 250 ps.
+* S10 is the layout of the release: tile setup 43.1 ps at SS and hold 9.7 ps
+  at FF on the flow's extraction (43.0 and 9.7 ps in release 1.0), top
+  28.3 ps and 7.5 ps (32.0 and 8.7 ps in release 1.1). The top's worst path
+  is release 1.1's, from ``op_head`` into ``u_router.slice_load[15]``, whose
+  capture clock arrives 5.9 ps later than in release 1.1 (read in S7). The
+  one clock net that the change routes again is the leaf net that gains the
+  scan flops' clock pins (``clknet_leaf_197_clk``); that the router's flop
+  hangs on it was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Plan
+     - Nets routed
+     - Setup (SS)
+     - Hold (FF)
+     - Result
+   * - S1
+     - tile
+     - one kind of island, 30 µm
+     - 584
+     - 43.0 ps
+     - 9.5 ps
+     - 5 router markers
+   * - S3
+     - top
+     - one kind, 30 µm, M2 to M4
+     - 612
+     -
+     -
+     - global route overflow
+   * - S4
+     - top
+     - one kind, 30 µm
+     - 612
+     - 21.7 ps
+     - 5.8 ps
+     - repeater net lost 34 ps
+   * - S5
+     - top
+     - one kind, 30 µm, every net held
+     - 93
+     - 32.0 ps
+     - 4.4 ps
+     - spares 40.6 µm off their island
+   * - S7
+     - top
+     - one kind, 30 µm, floor 100 ps
+     - 533
+     - 28.0 ps
+     - 7.1 ps
+     - 7 cells beyond 30 µm
+   * - S9
+     - top
+     - two kinds, floor 100 ps
+     - 638
+     - 11.4 ps
+     - 8.8 ps
+     - APB path lost 89 ps
+   * - S10
+     - tile
+     - two kinds, floor 250 ps
+     - 375
+     - 43.1 ps
+     - 9.7 ps
+     - release layout
+   * - S10
+     - top
+     - two kinds, floor 250 ps
+     - 501
+     - 28.3 ps
+     - 7.5 ps
+     - release layout
