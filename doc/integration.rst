@@ -42,14 +42,68 @@ while the march runs. ID version reads 0x02. What changes for the chip team:
   outline, pins, tiles, power grid and clock tree, and every start cell keeps
   its place. The change adds 784 cells (among them three registers, outside
   the scan chains) and removes 556, and reroutes 1,806 nets (run R3).
-* ``make handoff`` writes the views of release 1.1's top. Those of release
-  1.0's top come from ``make handoff-1.0``.
+* ``make handoff-1.1`` writes the views of release 1.1, and ``make handoff``
+  those of the latest release (see Hand-off views). Those of release 1.0's
+  top come from ``make handoff-1.0``.
 
 The top's figures elsewhere in these notes are release 1.0's. Release 1.1's
 release run R3 reads, for the changed top, +16.5 ps of setup at SS and +6.7 ps
 of hold at FF in every mode (flat with the tiles +16.4 ps and +6.6 ps), capture
 hold +6.8 ps, and the same power (739.7 mW) and IR drop (1.71%, 2.18% with the
 tile) as release 1.0.
+
+Release 1.2
+===========
+
+Release 1.2 changes both levels and keeps release 1.1's function, so ID
+version still reads 0x02 and nothing changes for the host. Each level gains
+spare cells for a later metal-only fix, and release 1.1's three new
+registers are scan flops on a chain of the top. What changes for the chip
+team:
+
+* The tile's abstract is release 1.0's, byte for byte, so neither the die nor
+  the top's routing changes for it. The tile's GDS, netlists, parasitics and
+  timing views are new, because the tile holds its spares.
+* The top keeps its outline, pins, tiles, power grid and clock tree. The
+  change adds 406 cells to the tile and 724 to the top and removes the top's
+  three plain registers. Every other cell of both levels keeps its place and
+  size (run R4).
+* The tile holds 361 spares and 45 tie cells in 27 islands, and the top 616
+  spares and 100 tie cells in 90 islands. Every placed standard cell has a
+  spare within 30 µm and a spare of each kind of the whole kit within 60 µm.
+  Each level's spares are listed in the hand-off (``tct_tile.spares.txt``,
+  ``tct_cluster.spares.txt``, see Hand-off views). The kit and the islands
+  are given in the floorplan, section Spare cells.
+* The spare flops have their clock pins tied low, so timing tools report
+  them as unclocked registers. They have no function and are on no scan
+  chain.
+* One top chain holds three more flops, and the polarity of the flops behind
+  them on it is inverted (see Scan connection).
+* ``make handoff`` writes release 1.2's views, ``make handoff-1.1`` those of
+  release 1.1 and ``make handoff-1.0`` those of release 1.0's top.
+
+Metal-only changes
+------------------
+
+A fix of a few gates can be made in the wires and vias alone, with the base
+layers unchanged. In the tile it keeps to M1 to M6 inside the released
+abstract's obstructions, with the pins unchanged, and at the top to M1 to
+M7. Neither touches M8 or M9. A spare at 30 µm adds about 61 ps at SS to its
+path from an LVT driver and about 110 ps from a register, as the floorplan
+derives (Spare cells, Island distance).
+
+1. Find the cells to change in the level's final netlist, and in the level's
+   spare list the spares of the kinds needed near them.
+2. On M1 or M2, cut each input of the spare off its tie net
+   (``spare_low_<island>_<k>``) and wire it to its new driver, then wire the
+   spare's output to its loads. A spare flop also needs its clock pin on a
+   clock net, and its SI and SE pins on a chain if it is to be scanned.
+3. Time the changed level at SS and FF, and check it against the changed RTL
+   with the equivalence check.
+
+A change in the tile changes all eight tiles, since the cluster places one
+tile cell eight times. A change larger than the spares within reach, such as
+release 1.1's, needs a base-layer change.
 
 Hand-off views
 ==============
@@ -61,6 +115,17 @@ team can time the cluster flat or with the tile as an abstract. A view is
 written only from a final file that exists, and the target never rebuilds a
 layout. If a view is missing or fails its read-back, the target fails and
 names the view.
+
+The views are those of release 1.2, the tile and the top with their spare
+cells. The tile's abstract must be release 1.0's byte for byte, so that the
+die needs no change for it. The abstract written from the changed tile holds
+the same pins in another order, so it is compared with release 1.0's pin by
+pin, and release 1.0's file is handed off. The tile abstract that the
+cluster's views were made with must be that file too. Otherwise the hand-off
+fails. ``make handoff-1.1`` writes the views of release 1.1 into
+``build/handoff_1.1/``, and ``make handoff-1.0`` then writes release 1.0's
+top into ``build/handoff_1.0/`` on the tile views of release 1.1, which are
+release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +185,17 @@ names the view.
      - ``tct_cluster.scan_chains.txt``
      - Order of every chain, traced through the final netlist from scan
        input to scan output (see Scan connection).
+   * - ``tct_tile.spares.txt``
+     - ``tct_cluster.spares.txt``
+     - Spare cells of the level, listed from its final DEF, release 1.2
+       only. The first line gives the design and the number of spares,
+       islands and tie cells, and the second names the columns. Each
+       following line gives one spare: instance, master, drive, threshold
+       voltage, x and y in µm, orientation and island. The position is the
+       DEF's placement point, the lower-left corner of the placed cell.
+       Spares are listed by island. The cluster's list holds the top's own
+       spares, and each tile's spares are in the tile's list. Spare flops
+       are on no scan chain.
    * - ``MANIFEST.json``
      - ``MANIFEST.json``
      - Size and SHA-256 of every file, the commit, whether the work tree was
@@ -156,13 +232,23 @@ Each view is read back as follows.
        ``VDD``.
    * - Scan chain lists
      - The first line must give the design and its chain count.
+   * - Spare lists
+     - Checked as they are written. The DEF must hold spare cells
+       (``spare_<island>_<n>``, ties ``spare_tie_<island>_<n>``).
+       Every spare must be a placed cell of the kit, with each input on a
+       ``TIELO`` tie of the spares and each output open.
    * - Manifest
      - Every expected file must be present and not empty.
 
 ``make handoff-selftest`` feeds the read-back eleven bad inputs, among them a
 timing view cut off inside its cell, a cluster GDS without the tile's cell,
 an exception without its reason, a constraints file that sources another and
-cut or forked scan chains, and each must be refused.
+cut or forked scan chains, and each must be refused. It also runs the spare
+lister on the small layouts in ``tests/cases/spares``. The good one must give
+the committed list, one without spare cells must be refused, and in one with
+seven faulty spares and ties each fault must be named. Last, the tile's
+abstract check must refuse an abstract with one pin shape moved, and one with
+two pins swapped, which only the byte comparison finds.
 
 In the release run R2, ``make handoff`` wrote and read back every view of
 both levels in 353 s. The tile's views linked at the eight instances of the
@@ -640,16 +726,17 @@ The cluster has 52 scan chains, chain n from ``scan_in[n]`` to
      - ``tct_tile.scan_chains.txt``
    * - 48 to 50
      - the top
-     - 1,569 each (C22)
+     - 1,569 each (C22); in release 1.2 chain 49 holds 1,572 (R4)
      - ``tct_cluster.scan_chains.txt``
    * - 51
      - the top
      - 1,567 (C22)
      - ``tct_cluster.scan_chains.txt``
 
-A tile holds 5,859 flops on its chains and the top 6,274, all within the
-specification's 1,600 flops a chain. The longest chain sets the length of a
-load, 1,569 shifts. Each order file lists every chain with its ports, length
+A tile holds 5,859 flops on its chains and the top 6,274 in releases 1.0 and
+1.1 and 6,277 in release 1.2, all within the specification's 1,600 flops a
+chain. The longest chain sets the length of a load, 1,569 shifts, and 1,572
+in release 1.2. Each order file lists every chain with its ports, length
 and polarity, then its flops in shift order, the first after the scan input
 first. The scan flops have only an inverting output, so a chain inverts the
 bit at every flop, and each flop's polarity tells whether it holds the bit as
@@ -690,12 +777,28 @@ mode. Its hold is checked without the crossing exceptions, and the routed top
 of run C22 meets it by 8.4 ps at FF over the whole mode and by 74.3 ps on the
 62 endpoints between the core and the APB slave (33.0 ps and 126.8 ps at SS).
 
+In release 1.2 the three registers of release 1.1 (the two stages of the
+``mbist_mode`` synchronizer and frozen) are scan flops named after the
+register with ``_scan`` added (``u_router.frozen$_DFF_P__scan``) on chain
+49. They follow ``u_broadcast.column_data[681]$_DFF_P_``, the chain member
+nearest them, in the order frozen, stage[0], stage[1], and
+``u_broadcast.column_data[758]$_DFF_P_`` follows them. The three inverting
+flops invert the polarity of every flop behind them on that chain, and of
+the chain's scan output, against release 1.1. The order file gives each
+flop's polarity. The chains of release 1.2 are traced through its final
+netlists and checked against these rules and lengths by ``make
+eco2-scan-chains``, and the 52 chains are shifted through by ``make
+eco2-scan``.
+
 The top's four reset synchronizers (12 flops with an asynchronous clear) are
 on no chain, because the kit has no scan flop with a clear and only plain
 flops are replaced by scan flops. No chain ends on the first stage of a
-synchronizer, whose value is not settled. No chain of the top starts or ends
-on a register of the APB slave, because the slave's port paths would then
-cross clocks. Every other flop of both levels is on a chain. The macros are
+synchronizer, whose value is not settled: the first stage of the
+``mbist_mode`` synchronizer is followed on its chain by the second. No chain
+of the top starts or ends on a register of the APB slave, because the
+slave's port paths would then cross clocks. The spare flops of release 1.2
+are on no chain, since their inputs are tied low. Every other flop of both
+levels is on a chain. The macros are
 tested by the memory BIST, and the clock gates are held open by their test
 enable, so neither is on a chain.
 
@@ -810,10 +913,18 @@ Capture
   Capture setup is not timed. Only its hold is checked.
 
 Registers outside the chains
-  Release 1.1's three new registers (the two stages of the ``mbist_mode``
-  synchronizer and frozen) are plain flip-flops outside the scan chains, so
-  scan test does not reach them. The chains and their lengths are those of
-  release 1.0.
+  In release 1.1 the three new registers (the two stages of the
+  ``mbist_mode`` synchronizer and frozen) are plain flip-flops outside the
+  scan chains, so scan test of release 1.1's top does not reach them.
+  Release 1.2 puts them on a chain as scan flops (see Scan connection).
+
+Spare cells
+  The spares of release 1.2 are placed for fixes of a few gates. A fix on a
+  path with less slack than the delay that its spare adds (about 61 ps at SS
+  for a spare at 30 µm from an LVT driver, 110 ps from a register), or one
+  that needs more spares than stand within reach, needs a base-layer change.
+  The four-spare islands hold no flop, XOR, AND-OR or OR-AND: those stand
+  within 60 µm of every cell.
 
 Surviving mutants
   One mutant of the tile and one of the cluster survive the testbenches. The
