@@ -695,14 +695,14 @@ each of these delays (``eco2.endpoints.rpt``):
      - 97.0%
      - 96.7%
      - 90.5%
-     - S10
+     - S14
    * - Top
      - 15,135
      - 99.6%
      - 98.6%
-     - 98.5%
-     - 95.1%
-     - S10
+     - 98.4%
+     - 94.9%
+     - S14
 
 A fix on a path with less slack than the delay that its spare adds needs a
 nearer spare or a spare buffer beside the driver. The paths into the macros'
@@ -797,9 +797,9 @@ routed layout locked (see Base-layer change).
      - 29,309
      - 1.23%
      - 26.3 µm
-     - 53.7 µm (XOR2)
-     - 7.1 µm
-     - S10
+     - 54.0 µm (XOR2)
+     - 14.3 µm
+     - S14
    * - Top
      - 35
      - 55
@@ -808,9 +808,9 @@ routed layout locked (see Base-layer change).
      - 29,284
      - 2.10%
      - 26.7 µm
-     - 57.1 µm (XOR2)
+     - 55.9 µm (XOR2)
      - 22.2 µm
-     - S10
+     - S14
 
 The standard cells are those of the routed layout without fillers, decaps and
 tap cells, and the top's are its own, without the tiles. The top holds about
@@ -821,14 +821,14 @@ four, which is more than 1% of the cells they serve.
 .. figure:: images/tile_eco2_islands.png
    :width: 60%
 
-   The tile of run S10, with placed cells in grey, macros in blue, spare cells
+   The tile of run S14, with placed cells in grey, macros in blue, spare cells
    in red and each island's planned reach as a red outline
    (``make eco2-pictures``).
 
 .. figure:: images/cluster_eco2_islands.png
    :width: 80%
 
-   The top of run S10, drawn as the tile above, with the tiles in blue.
+   The top of run S14, drawn as the tile above, with the tiles in blue.
 
 Size of a fix
 -------------
@@ -840,7 +840,7 @@ than one island within reach, and a whole island holds every kind of the
 base kit. A change of release 1.1's size is beyond any metal-only change.
 Its cones held 642 cells, mostly in the router, and it added 784 cells, more
 than the 616 spares of the whole top, of which 127 stand within 30 µm of a
-router register (run S10). Such a change is made on the base layers, as
+router register (run S14). Such a change is made on the base layers, as
 release 1.1 was.
 
 Metal-only changes
@@ -877,7 +877,9 @@ Some nets keep their wires exactly (held nets):
 * nets on a pin of a macro (tile) or of a tile (top),
 * constant nets,
 * nets whose driver has less than 250 ps of setup or 30 ps of hold slack on
-  extracted wires.
+  extracted wires,
+* nets with wires above the layers that the change routes on: on M5 or M6 in
+  the tile, on M7 (across the tiles) at the top.
 
 No new cell may stand under a held net's wires on M1 or M2, which are
 placement blockages while the new cells are legalized. A port net routed
@@ -886,16 +888,23 @@ with 49 ps of setup slack lost 34 ps when it was routed again (S4). With a
 setup floor of 100 ps, the nets of one path between the APB slave and the
 register block were released one by one and lost 89 ps together (S9). Any
 other net whose M1 or M2 wires cover a new cell's pin, or any part of a new
-flop, is routed again with the nets of the change: 330 nets in the tile and
-389 in the top (run S10). The one held net that is routed again is the top's
+flop, is routed again with the nets of the change: 161 nets in the tile and
+258 in the top (run S14). The one held net that is routed again is the top's
 clock leaf net of the three new scan flops, because it gains their clock
 pins.
 
 The tile routes the change on M2 to M4, and M5 and M6 keep their wires. The
 top routes it on M2 to M7, because the nets released in the router's and
 the collector's crowded regions did not fit below M5 (global routing
-overflowed on M2 to M4 in trial run S3). The top's clock leaf net keeps to
-the tree's layers, M4 to M7.
+overflowed on M2 to M4 in trial run S3) and left five markers below M7
+(S11). The top's nets across the tiles on M7 are held: one of them, routed
+again beside the operand wire of ``g_tile[1].u_tile/op_data[86]``, added
+11 fF to it and broke its slew limit at sign-off (S10), and closing M7 over
+the tiles sent the released nets round them instead (S12). The change's
+wires keep a track clear of the clock wires on the tree's layers, since a
+released net beside a clock net of the collector took about 12 ps of hold
+from a scan path (S10). The top's clock leaf net keeps to the tree's layers, M4 to
+M7.
 
 Estimates
 =========

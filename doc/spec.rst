@@ -1013,7 +1013,7 @@ loads. Gates of the old cones that then drive nothing are removed.
 
 The change's own targets are set on the figures of the frozen check, from
 the island plan (tile 361 spares and 45 ties, top 616 spares and 100 ties,
-run S10) and the scan change:
+run S14) and the scan change:
 
 .. list-table::
    :header-rows: 1
@@ -1026,8 +1026,8 @@ run S10) and the scan change:
      - at most 406
      - at most 727
      - The spares and ties of the island plan, and in the top the three scan
-       flops and at most eight hold buffers, two on each of the four new
-       scan connections.
+       flops and at most eight repair buffers on the scan flops' data and
+       scan inputs, for hold and slew (five in run S14).
    * - cells removed
      - 0
      - at most 3
@@ -1043,4 +1043,4 @@ run S10) and the scan change:
        for its pins, and the change's own nets: the tile's 45 tie nets, and
        in the top the 100 tie nets and at most 20 nets of the scan change
        (the scan flops' data, clock, output and scan enable nets, the chain
-       nets and the hold buffers' nets, 12 in run S10).
+       nets and the repair buffers' nets, 14 in run S14).

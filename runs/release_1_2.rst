@@ -14,7 +14,7 @@ patch of their own, ``eco/bench2.patch``.
 Trial runs
 ==========
 
-The stages were worked out in trial runs S1 to S10 on the released routed
+The stages were worked out in trial runs S1 to S14 on the released routed
 layouts of both levels, judged by the flow's own extraction and, from S6 on,
 by the sign-off command's frozen check. Their logs were overwritten run by
 run, so only the figures below, read from each run's reports when it ended,
@@ -62,14 +62,34 @@ are kept. A stage takes about 30 s at the tile and a minute at the top.
   (``u_apb_slave.address[4]`` to ``u_regs.access_address[4]``, 100.1 ps of
   slack) each had just over 100 ps at its driver, were all released, and lost
   89 ps together. The setup floor is now 250 ps.
-* S10 is the layout of the release: tile setup 43.1 ps at SS and hold 9.7 ps
+* S10's whole sign-off run of the top (``--record``) failed electrical on two
+  pins. The operand wire of ``g_tile[1].u_tile/op_data[86]`` read 0.3257 ns
+  of slew against 0.3191 ns: its own wires were held, but a released net was
+  routed beside it on M7 over the tile, and its wire capacitance rose from
+  38.8 to 49.7 fF. The data input of stage[0]'s scan flop, 180 µm from its
+  tap, read 0.331 ns against 0.32 ns. The run also read only the top's own
+  power (22.9 mW), because the tile's sign-off had not judged its GDS when
+  the top's run started, which ``make signoff`` avoids by running them one
+  after the other.
+* Keeping the change below M7 (S11) left five router markers, and closing M7
+  over the tiles (S12) sent the released nets round the tiles, with 0.42 ns
+  of slew at sign-off. The nets with wires on M7 are now held instead, and in
+  the tile those on M5 and M6, which the tile can't route again on M2 to M4.
+  From S13 on, the change's wires also keep a track clear of the clock wires
+  on the tree's layers: a released net beside a collector clock net
+  (``clknet_11_6_0_clk``) had added 7 fF to it and made its capture clock
+  about 12 ps later, which flat timing read as +2.2 ps of hold on a scan path
+  of S10's layout. With the clearance the flow's hold rose from 2.6 ps (S12)
+  to 9.3 ps.
+* S13 still read 0.332 ns at stage[0]'s data input: repair on placement
+  estimates sees the 180 µm net on M6 well inside the limit. The scan flops'
+  data nets are now also cut to wires of at most 100 µm, which put two
+  buffers on it (S14).
+* S14 is the layout of the release: tile setup 43.1 ps at SS and hold 9.7 ps
   at FF on the flow's extraction (43.0 and 9.7 ps in release 1.0), top
-  28.3 ps and 7.5 ps (32.0 and 8.7 ps in release 1.1). The top's worst path
-  is release 1.1's, from ``op_head`` into ``u_router.slice_load[15]``, whose
-  capture clock arrives 5.9 ps later than in release 1.1 (read in S7). The
-  one clock net that the change routes again is the leaf net that gains the
-  scan flops' clock pins (``clknet_leaf_197_clk``); that the router's flop
-  hangs on it was not traced.
+  31.6 ps and 8.8 ps (32.0 and 8.7 ps in release 1.1), with 161 and 258
+  released nets. The sign-off command's electrical, slack, frozen and
+  placement checks of the top passed on it before the recorded runs.
 
 .. list-table::
    :header-rows: 1
@@ -124,16 +144,23 @@ are kept. A stage takes about 30 s at the tile and a minute at the top.
      - 8.8 ps
      - APB path lost 89 ps
    * - S10
-     - tile
+     - both
      - two kinds, floor 250 ps
-     - 375
-     - 43.1 ps
-     - 9.7 ps
-     - release layout
-   * - S10
+     - 375 / 501
+     - 43.1 / 28.3 ps
+     - 9.7 / 7.5 ps
+     - top: 2 slew misses at sign-off
+   * - S12
      - top
-     - two kinds, floor 250 ps
+     - M7 closed over the tiles
      - 501
-     - 28.3 ps
-     - 7.5 ps
+     - 27.4 ps
+     - 2.6 ps
+     - 0.42 ns of slew at sign-off
+   * - S14
+     - both
+     - M5 to M7 nets held, clock wires clear
+     - 206 / 372
+     - 43.1 / 31.6 ps
+     - 9.7 / 8.8 ps
      - release layout

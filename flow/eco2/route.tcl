@@ -123,8 +123,8 @@ if {[llength [info procs eco2_route_obstructions]]} {
 }
 
 # The change's wires keep a track away from the clock wires on the tree's layers, so that they add no coupling to the
-# clock: a released net routed beside a clock net of the collector added 7 fF to it and took 12 ps of hold from a
-# scan path that it clocks (trial run S8).
+# clock: a released net routed beside a clock net of the collector added 7 fF to it and took about 12 ps of hold from
+# a scan path that it clocks (trial run S10).
 set tech [[ord::get_db] getTech]
 set clock_level [[$tech findLayer $clock_min_routing_layer] getRoutingLevel]
 set kept 0
