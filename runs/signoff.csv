@@ -37,6 +37,25 @@ cluster_eco1,step_cycles_at_four_columns,8217
 cluster_eco1,synth_cells,15142
 cluster_eco1,timed_endpoints,45355
 cluster_eco1,wire_length_um,1.40537e+06
+cluster_eco2,bench_array_columns,4
+cluster_eco2,bench_mbist_cycles,2729
+cluster_eco2,bench_steady_end_ns,43371
+cluster_eco2,bench_steady_start_ns,18720
+cluster_eco2,bench_step_cycles,8217
+cluster_eco2,cell_area_um2,5027.97
+cluster_eco2,core_area_um2,299077
+cluster_eco2,die_area_um2,303823
+cluster_eco2,excepted_endpoints,344
+cluster_eco2,exceptions,11
+cluster_eco2,hold_slack_ns,0.007177
+cluster_eco2,max_delays_ns,1
+cluster_eco2,period_ns,1
+cluster_eco2,power_mw,739.75
+cluster_eco2,setup_slack_ns,0.016952
+cluster_eco2,step_cycles_at_four_columns,8217
+cluster_eco2,synth_cells,15142
+cluster_eco2,timed_endpoints,45364
+cluster_eco2,wire_length_um,1.40585e+06
 tile,bench_steady_end_ns,41370
 tile,bench_steady_start_ns,16719
 tile,bench_step_cycles,8217
@@ -52,3 +71,18 @@ tile,setup_slack_ns,0.052827
 tile,synth_cells,25060
 tile,timed_endpoints,38243
 tile,wire_length_um,271671
+tile_eco2,bench_steady_end_ns,41370
+tile_eco2,bench_steady_start_ns,16719
+tile_eco2,bench_step_cycles,8217
+tile_eco2,cell_area_um2,4613.86
+tile_eco2,core_area_um2,24119.3
+tile_eco2,die_area_um2,25479.8
+tile_eco2,excepted_endpoints,0
+tile_eco2,exceptions,5
+tile_eco2,hold_slack_ns,0.010027
+tile_eco2,period_ns,1
+tile_eco2,power_mw,89.613
+tile_eco2,setup_slack_ns,0.052876
+tile_eco2,synth_cells,25060
+tile_eco2,timed_endpoints,38243
+tile_eco2,wire_length_um,272280
