@@ -96,3 +96,18 @@ both new targets in their lane, ran ``.ci/run`` alone on the machine in 23 min
 idle machine release 1.0's CI took 23 min 24 s, so the two new checks add
 nothing to CI's time, which stays over the aim of 20 minutes for the reason
 above.
+
+Release 1.2 adds the function check of its patched sources (``eco2-function``)
+and the self-test of its bench cases on seven faulty copies of the patched
+RTL (``eco2-bench-selftest``) to the lane of release 1.1's checks. A clean
+clone at commit fb7c9f0 ran ``.ci/run`` with an empty environment and home
+in 25 min 31 s, at a niceness of 5 beside release 1.2's release run R4
+(layouts, then the tile's whole sign-off at four cores): all 17 targets
+pass. The release lane took 523 s (``eco1-function`` 61 s,
+``eco1-bench-selftest`` 33 s, ``eco2-function`` 77 s,
+``eco2-bench-selftest`` 352 s), and ``cluster-mutants`` 1,531 s, the whole
+run as long as that lane, against 1,404 to 1,467 s in the earlier clones.
+The new checks end well inside the mutant lane, so they add nothing to CI's
+time; the longer mutant lane came from the release run beside it, and CI
+stays over the aim of 20 minutes for the reason above. No idle clone of
+release 1.2 was timed.

@@ -167,3 +167,32 @@ cells). Together the two draws place 920 distinct windows of 3,132 (582 and
 578, 240 of them shared) and take 23 of the 26 squares, with 780 of the 784
 cells. The squares were read by ``flow/check/drc_windows.py`` from K18's run
 folder and the seed-2 run's, in about 45 minutes.
+
+Release 1.2
+-----------
+
+Release 1.2's whole sign-off runs (S15 and R4, the same layouts) draw the
+default windows: 52 of the tile's 256 and 627 of the top's 3,132, the same
+places as release 1.0's and 1.1's default draws. Two more draws of the tile,
+``signoff run signoff/tile_eco2.toml --only drc --seed 2`` and ``--seed 3``
+on two cores, passed in 966 s and 975 s with no judged marker. The squares
+were read by ``flow/check/drc_windows.py`` from S15's run folders and those
+of the two draws, and ``flow/eco2/island_windows.py`` counted the islands
+whose spares stand in a square that a draw took:
+
+.. code-block:: text
+
+   tile_eco2: 52 placed windows take spares of 13 of 27 islands
+   tile_eco2.drc-seed2: 52 placed windows take spares of 16 of 27 islands
+   tile_eco2.drc-seed3: 52 placed windows take spares of 13 of 27 islands
+   together: 104 placed windows of 256; spares of 21 of 27 islands; 30 of the 43 squares that hold spares
+   islands in no window: 8 10 22 23 25 26
+
+   cluster_eco2: 582 placed windows take spares of 53 of 90 islands
+   together: 582 placed windows of 3132; spares of 53 of 90 islands; 62 of the 106 squares that hold spares
+
+At the top, 43 windows of the default draw hold no via and are not placed,
+and 2 fall between squares, as in release 1.1. The tile's islands 8, 10, 22,
+23, 25 and 26 and 37 of the top's 90 islands stand in no placed window. Of
+release 1.2's windows, 152 of the tile's 256 and at least 2,505 of the top's
+3,132 were not checked by any draw. No further draw of the top was run.

@@ -159,3 +159,14 @@ inverted in the payload forwarding, which run ``errors`` catches. The other
 done flag of tile 1 inverted. The patched bench, run with that mutant built
 in, passes all twelve runs, and so did a probe, not kept in the bench, that lowers ``mbist_mode`` at
 six points in the middle of an element and then runs a whole march.
+
+Release 1.2
+===========
+
+Release 1.2's top keeps release 1.1's RTL, and its mutant check runs on the
+same patched RTL with release 1.2's bench (runs S15 and R4). The draw is
+release 1.1's: 29 of 30 caught, 20 of 20 of the control mutants. The
+router's ``!frozen`` inverted in the payload forwarding is caught, by run
+``backpressure`` in this draw (``errors`` in release 1.1's).
+The survivor is the same, the MBIST controller's done flag of tile 1
+inverted. The tile's draw and survivor are release 1.0's (run S15).

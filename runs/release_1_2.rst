@@ -164,3 +164,85 @@ are kept. A stage takes about 30 s at the tile and a minute at the top.
      - 43.1 / 31.6 ps
      - 9.7 / 8.8 ps
      - release layout
+
+Whole sign-off of S14 (S15)
+===========================
+
+S14's layouts went through the whole sign-off with ``--record``, the tile
+first and then the top, whose run reads the tile's judged GDS and power when
+it starts: ``SIGNOFF PASS tile_eco2: 29 passed`` and ``SIGNOFF PASS
+cluster_eco2: 30 passed``. The figures went into ``runs/signoff.csv`` for the
+release run to compare.
+
+Release run R4
+==============
+
+Release 1.2 is commit fb7c9f0. Run R4 is one ``make signoff`` from a clean
+clone of it, in 4,949 s (82 minutes), beside a CI run of the same commit: 44
+of 44 targets pass (excerpts in ``runs/excerpts/release_1_2_*.txt``).
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS  record       21 of 21 items passed, 0 s
+   52 chains, 53,149 flops, longest chain 49 with 1,572, at most 1,600
+   6289 registers paired, 3 of them under a new name; unpaired: none of the golden's, the candidate's 47 spare flops
+   func SS: setup worst slack 16.8 ps, total negative slack 0.0 ps, 0 endpoints negative
+   func FF: hold worst slack 7.0 ps, total negative slack 0.0 ps, 0 endpoints negative
+
+The lock check has nothing to compare in a clone that stands apart from the
+project's locked limits, and passed in S15 from the work tree. Both runs
+match their records (17 and 21 items). The layouts that R4 built are
+byte-identical to S14's, by the SHA-256 sums of their DEFs: the tile
+(2d6c5b94…) and the top (3df2c34a…). Releases 1.0 and 1.1 still rebuild to
+their recorded DEFs: the tile (003d234f…), release 1.0's top (bed25295…) and
+release 1.1's top (4cd6fa16…).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R3)
+     - Release 1.2 (R4)
+   * - Setup slack at SS, every mode, tile and top
+     - +52.8 ps, +16.5 ps
+     - +52.9 ps, +17.0 ps
+   * - Hold slack at FF, every mode, tile and top
+     - +10.0 ps, +6.7 ps
+     - +10.0 ps, +7.2 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +16.4 ps, +6.6 ps
+     - +16.8 ps, +7.0 ps
+   * - Capture hold at FF, crossing paths
+     - +6.8 ps, +74.3 ps
+     - +7.6 ps, +74.6 ps
+   * - Standard cells placed, tile and top (without taps and fill)
+     - 29,309, 29,284
+     - 29,715, 30,005
+   * - Cell area, tile and top
+     - 4,567.3 µm², 4,952.6 µm²
+     - 4,613.9 µm², 5,028.0 µm²
+   * - Spares and ties, tile and top
+     - none
+     - 361 and 45, 616 and 100
+   * - Power at the workload, top with tiles and tile
+     - 739.7 mW, 89.6 mW
+     - 739.8 mW, 89.6 mW
+   * - IR drop, top and with the tile (VDD)
+     - 1.71%, 2.18%
+     - 1.71%, 2.18%
+   * - Top chains, flops on them, longest
+     - 4, 6,274, 1,569
+     - 4, 6,277, 1,572 (chain 49)
+   * - DRC windows drawn, tile and top
+     - 52 and 627, with one more draw of the top
+     - 52 and 627, with two more draws of the tile
+   * - Frozen figures
+     - top: 784 added, 556 removed, 1,806 nets rerouted
+     - tile: 406 added, 0 removed, 148 nets rerouted; top: 724 added,
+       3 removed, 345 nets rerouted; none moved or resized
+
+The tile's cell area is that of release 1.0 plus its spares and ties, and the
+top's setup and hold gained 0.5 ps from release 1.1. What was not run: a
+further DRC draw of the top, and an idle CI clone (``runs/ci_time.rst``).

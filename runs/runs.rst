@@ -439,3 +439,58 @@ their report.json.
      - no judged marker
      -
      - :doc:`drc_draws`
+   * - S1 to S13
+     - working trees from 16151ec
+     - both, release 1.2
+     - trial layouts of the spare change (``make tile-eco2-final``, ``eco2-final``), judged on the flow's extraction; S10's whole sign-off of the top failed electrical on two slew pins
+     - +11.4 to +32.0 (top)
+     - 0
+     - +2.6 to +9.3 (top)
+     - S3: overflow on M2 to M4
+     - up to 5 router markers (S1, S11)
+     - 
+     - :doc:`release_1_2`
+   * - S14
+     - fb7c9f0
+     - both, release 1.2
+     - release layouts: 406 new cells in the tile, 724 in the top, 3 removed; every cell within 30 µm of a spare and 60 µm of each kind of the kit
+     - +43.1 / +31.6 (flow)
+     - 0
+     - +9.7 / +8.8 (flow)
+     - 0
+     - 0 router markers of the change
+     - 1.23% / 2.10% spares
+     - :doc:`release_1_2`
+   * - S15
+     - fb7c9f0
+     - both, release 1.2
+     - whole sign-off of S14's layouts, tile then top (``signoff/tile_eco2.toml``, ``cluster_eco2.toml``, ``--record``): SIGNOFF PASS, 29 and 30 checks
+     - +52.9 / +17.0
+     - 0
+     - +10.0 / +7.2
+     - 0
+     - DRC, LVS, routing pass; IR 0.47% / 1.71%
+     - 54.5% / 69.9%
+     - :doc:`release_1_2`
+   * - R4
+     - fb7c9f0
+     - both
+     - release 1.2: ``make signoff`` from clean, releases 1.0 and 1.1 rebuilt byte for byte, release 1.2 applied and proved at both levels; tile and top SIGNOFF PASS with the release bars (29 and 30 checks), 44 of 44 targets pass, 4,949 s
+     - +52.9 / +17.0
+     - 0
+     - +10.0 / +7.2
+     - 0
+     - DRC, LVS, routing pass; IR 0.47% / 1.71%
+     - 54.5% / 69.9%
+     - :doc:`release_1_2`
+   * - DRC draws 1.2
+     - fb7c9f0
+     - tile, release 1.2
+     - partial runs ``tile_eco2.drc-seed2`` and ``tile_eco2.drc-seed3`` (``--only drc``) on S14's tile
+     -
+     -
+     -
+     -
+     - no judged marker
+     -
+     - :doc:`drc_draws`
