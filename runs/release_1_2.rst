@@ -244,5 +244,14 @@ release 1.1's top (4cd6fa16…).
        3 removed, 345 nets rerouted; none moved or resized
 
 The tile's cell area is that of release 1.0 plus its spares and ties, and the
-top's setup and hold gained 0.5 ps from release 1.1. What was not run: a
+top's setup and hold gained 0.5 ps from release 1.1.
+
+The configurations keep ports, placement, pins, pin order, outline and clock
+tree. A partial run after R4 (S16: ``--only frozen`` on R4's layouts, with a
+copy of each configuration that keeps more) found that the tile also keeps
+its logic, the spares aside, and its wires on M5 and M6 (``frozen 10 of 10
+items passed``), and that the top does not keep its logic: the three scan
+flops under new names change the logic of the 135 registers that they feed
+(``fail logic: 135 changes``), as a scan change must. The committed
+configurations were not changed after R4. What was not run: a
 further DRC draw of the top, and an idle CI clone (``runs/ci_time.rst``).

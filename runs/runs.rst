@@ -483,6 +483,17 @@ their report.json.
      - DRC, LVS, routing pass; IR 0.47% / 1.71%
      - 54.5% / 69.9%
      - :doc:`release_1_2`
+   * - S16
+     - aaae6f7
+     - both, release 1.2
+     - partial run ``--only frozen`` on R4's layouts with ``logic`` kept, and M5 and M6 at the tile: the tile passes (10 of 10 items), the top fails logic on the 135 registers behind the scan flops
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1_2`
    * - DRC draws 1.2
      - fb7c9f0
      - tile, release 1.2
