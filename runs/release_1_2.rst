@@ -250,8 +250,8 @@ The configurations keep ports, placement, pins, pin order, outline and clock
 tree. A partial run after R4 (S16: ``--only frozen`` on R4's layouts, with a
 copy of each configuration that keeps more) found that the tile also keeps
 its logic, the spares aside, and its wires on M5 and M6 (``frozen 10 of 10
-items passed``), and that the top does not keep its logic: the three scan
-flops under new names change the logic of the 135 registers that they feed
-(``fail logic: 135 changes``), as a scan change must. The committed
+items passed``), and that the top does not keep its logic: the check reads
+the three registers' new names and the chain's new scan input at the 135
+registers that they feed as changed logic (``fail logic: 135 changes``). The committed
 configurations were not changed after R4. What was not run: a
 further DRC draw of the top, and an idle CI clone (``runs/ci_time.rst``).

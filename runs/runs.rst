@@ -486,7 +486,7 @@ their report.json.
    * - S16
      - aaae6f7
      - both, release 1.2
-     - partial run ``--only frozen`` on R4's layouts with ``logic`` kept, and M5 and M6 at the tile: the tile passes (10 of 10 items), the top fails logic on the 135 registers behind the scan flops
+     - partial run ``--only frozen`` on R4's layouts with ``logic`` kept, and M5 and M6 at the tile: the tile passes (10 of 10 items), the top fails logic on the 135 registers that the renamed scan flops feed
      -
      -
      -
