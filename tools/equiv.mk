@@ -120,4 +120,123 @@ eco2-equiv-selftest: eco2-sources
 	$(call eco2_equiv_selftest,eco2_final,$(ECO2_EQUIV_NETLIST),designs/cluster_eco2.json,tct_cluster,tct_tile,\
 	  $(ECO2_EQUIV_RENAMED))
 
+# release 1.3: the changed top against the synthesis of its own rtl, register by register with scan held off as
+# above, and the spare flops that the change left free counted as release 1.2's were. The layout keeps release 1.2's
+# register names, so eqcheck pairs release 1.1's three registers with their scan flops, and eleven registers to
+# which the new synthesis gave another flop kind by behaviour; both sets are held exactly.
+.PHONY: eco3-equiv eco3-equiv-selftest eco3-diff eco3-diff-selftest eco3-diff-synth
+
+ECO3_EQUIV_NETLIST ?= build/cluster_eco3/final/tct_cluster.v
+ECO3_EQUIV_REFERENCE ?= build/cluster_eco3/synth/tct_cluster.v
+ECO3_SYNTH_RENAMED ?= u_mbist.element_valid$$_DFF_P_=u_mbist.element_valid$$_SDFF_PP0_ \
+  u_mbist.issue$$_DFF_P_=u_mbist.issue$$_SDFF_PP0_ \
+  $(foreach t,0 1 2 3 4 5 6 7,u_mbist.tile_bist_valid[$(t)]$$_DFF_P_=u_mbist.tile_bist_valid[$(t)]$$_SDFF_PP0_) \
+  u_router.busy[2]$$_SDFF_PP0_=u_router.busy[2]$$_DFF_P_
+ECO3_EQUIV_RENAMED = $(ECO2_EQUIV_RENAMED) $(foreach pair,$(ECO3_SYNTH_RENAMED),--renamed '$(pair)')
+
+eco3-equiv eco3-equiv-selftest eco3-diff eco3-diff-selftest eco3-diff-synth: THREADS = 4
+eco3-equiv eco3-equiv-selftest: export EQUIV_REFERENCE = $(ECO3_EQUIV_REFERENCE)
+
+# $(call eco3_spares,NAME,NETLIST): the free spares checked against the change's list, their flops counted into
+# NAME.spares
+define eco3_spares
+	@test -f $(2) || { echo "no $(2)"; exit 1; }
+	@test -f $$EQUIV_REFERENCE || { echo "no $$EQUIV_REFERENCE"; exit 1; }
+	@test -f $(ECO3_TAKEN) || { echo "no $(ECO3_TAKEN)"; exit 1; }
+	@mkdir -p $(EQUIV)
+	@python3 flow/eco3/free_spares.py --netlist $(2) --top tct_cluster --taken $(ECO3_TAKEN) > $(EQUIV)/$(1).spares \
+	  || { cat $(EQUIV)/$(1).spares; exit 1; }
+	@cat $(EQUIV)/$(1).spares
+endef
+
+eco3-equiv: eco3-sources
+	$(call eco3_spares,eco3_final,$(ECO3_EQUIV_NETLIST))
+	@$(EQUIV_RUN) designs/cluster_eco3.json $(ECO3_EQUIV_NETLIST) $(EQUIV)/eco3_final none $(THREADS) tct_tile
+	@python3 tools/equiv_pairs.py $(EQUIV)/eco3_final/report.json $(call eco2_spare_flops,eco3_final) $(ECO3_EQUIV_RENAMED)
+
+# one gate changed, which must end unequal, then the first spare flop renamed out of the spares, which the pairing
+# check must refuse; neither edit may touch a spare that the change took
+eco3-equiv-selftest: eco3-sources
+	$(call eco3_spares,eco3_final,$(ECO3_EQUIV_NETLIST))
+	@python3 tests/cases/equiv/swap_gate.py $(ECO3_EQUIV_NETLIST) $(EQUIV)/eco3_final_changed.v \
+	  | tee $(EQUIV)/eco3_final_changed.edit
+	@if grep -q ' spare_' $(EQUIV)/eco3_final_changed.edit; then echo "eco3_final: the changed gate is a spare"; exit 1; fi
+	@status=0; $(EQUIV_RUN) designs/cluster_eco3.json $(EQUIV)/eco3_final_changed.v $(EQUIV)/eco3_final_changed none \
+	  $(THREADS) tct_tile || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "eco3_final: the changed netlist ended with exit $$status, not unequal"; exit 1; fi
+	@python3 tools/equiv_pairs.py $(EQUIV)/eco3_final_changed/report.json $(call eco2_spare_flops,eco3_final) --changed
+	@python3 tests/cases/eco2_checks/rename_spare.py $(ECO3_EQUIV_NETLIST) $(EQUIV)/eco3_final_renamed.v \
+	  | tee $(EQUIV)/eco3_final_renamed.edit
+	@spare=$$(sed -n 's/.*: \(spare_[^ ]*\) is now .*/\1/p' $(EQUIV)/eco3_final_renamed.edit); \
+	  if [ -z "$$spare" ] || grep -qx "$$spare" $(ECO3_TAKEN); then echo "eco3_final: renamed '$$spare', a taken spare"; \
+	  exit 1; fi
+	@$(EQUIV_RUN) designs/cluster_eco3.json $(EQUIV)/eco3_final_renamed.v $(EQUIV)/eco3_final_renamed none $(THREADS) \
+	  tct_tile
+	@if python3 tools/equiv_pairs.py $(EQUIV)/eco3_final_renamed/report.json \
+	  $$(($(call eco2_spare_flops,eco3_final) - 1)) $(ECO3_EQUIV_RENAMED) > $(EQUIV)/eco3_final_renamed.pairs; then \
+	  echo "eco3_final: the pairing check passed a renamed spare"; exit 1; fi
+	@grep -m1 '^fault: unpaired' $(EQUIV)/eco3_final_renamed.pairs \
+	  || { echo "eco3_final: the pairing check failed for another reason"; cat $(EQUIV)/eco3_final_renamed.pairs; exit 1; }
+
+# Release 1.2's final netlist against release 1.3's, register by register: the proof must end unequal at exactly the
+# compare points of flow/eco3/changed_points.txt, which the rtl change names. eco3-diff-synth runs the same proof
+# on the two releases' syntheses, whose only register of the list that synthesis named anew is issue.
+ECO3_DIFF_GOLDEN ?= build/cluster_eco2/final/tct_cluster.v
+ECO3_DIFF_NETLIST ?= $(ECO3_EQUIV_NETLIST)
+ECO3_DIFF_RENAMED ?=
+ECO3_CHANGED_POINTS := flow/eco3/changed_points.txt
+
+eco3-diff eco3-diff-selftest: export EQUIV_REFERENCE = $(ECO3_DIFF_GOLDEN)
+eco3-diff-synth: export EQUIV_REFERENCE = build/cluster_eco1/synth/tct_cluster.v
+
+# $(call eco3_diff,NAME,NETLIST): the proof, which must end unequal (exit 1)
+define eco3_diff
+	@test -f $$EQUIV_REFERENCE || { echo "no $$EQUIV_REFERENCE"; exit 1; }
+	@test -f $(2) || { echo "no $(2)"; exit 1; }
+	@mkdir -p $(EQUIV)
+	@status=0; $(EQUIV_RUN) designs/cluster_eco3.json $(2) $(EQUIV)/$(1) none $(THREADS) tct_tile || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "$(1): the proof ended with exit $$status, not unequal"; exit 1; fi
+endef
+
+eco3-diff: eco3-sources
+	$(call eco3_diff,eco3_diff,$(ECO3_DIFF_NETLIST))
+	@python3 tools/equiv_points.py $(EQUIV)/eco3_diff/report.json $(ECO3_CHANGED_POINTS) \
+	  $(foreach pair,$(ECO3_DIFF_RENAMED),--renamed '$(pair)')
+
+eco3-diff-synth: eco3-sources
+	$(call eco3_diff,eco3_diff_synth,build/cluster_eco3/synth/tct_cluster.v)
+	@python3 tools/equiv_points.py $(EQUIV)/eco3_diff_synth/report.json $(ECO3_CHANGED_POINTS) \
+	  --renamed 'u_mbist.issue$$_SDFF_PP0_=u_mbist.issue$$_DFF_P_'
+
+# the proof's report against the list with its first point left out and with one more point, copies of the report
+# edited to a proof without an answer, with points undecided and with a point left out of its list, no report, and
+# the proof of release 1.2's netlist against itself, each of which must fail
+ECO3_DIFF_CASES = $(EQUIV)/eco3_diff_cases
+ECO3_DIFF_REPORT = $(EQUIV)/eco3_diff_selftest/report.json
+
+# $(call eco3_points_fails,NAME,REPORT,LIST,PATTERN)
+define eco3_points_fails
+	@if python3 tools/equiv_points.py $(2) $(3) $(foreach pair,$(ECO3_DIFF_RENAMED),--renamed '$(pair)') \
+	  > $(ECO3_DIFF_CASES)/$(1).log; then echo "$(1): the point check passed"; exit 1; fi
+	@grep -m1 '^fault: .*$(4)' $(ECO3_DIFF_CASES)/$(1).log | sed 's/^/$(1): /' | grep . \
+	  || { echo "$(1): failed for another reason"; cat $(ECO3_DIFF_CASES)/$(1).log; exit 1; }
+endef
+
+eco3-diff-selftest: eco3-sources
+	$(call eco3_diff,eco3_diff_selftest,$(ECO3_DIFF_NETLIST))
+	@mkdir -p $(ECO3_DIFF_CASES)
+	@grep -v '^#' $(ECO3_CHANGED_POINTS) | sed 1d > $(ECO3_DIFF_CASES)/missing.txt
+	@{ cat $(ECO3_CHANGED_POINTS); echo 'u_mbist.element_valid$$_SDFF_PP0_:data'; } > $(ECO3_DIFF_CASES)/extra.txt
+	@python3 tests/cases/eco3_checks/edit_report.py $(ECO3_DIFF_REPORT) $(ECO3_DIFF_CASES)
+	@rm -f $(ECO3_DIFF_CASES)/no_report.json
+	$(call eco3_points_fails,missing,$(ECO3_DIFF_REPORT),$(ECO3_DIFF_CASES)/missing.txt,differs and is not in)
+	$(call eco3_points_fails,extra,$(ECO3_DIFF_REPORT),$(ECO3_DIFF_CASES)/extra.txt,does not differ)
+	$(call eco3_points_fails,no_answer,$(ECO3_DIFF_CASES)/no_answer.json,$(ECO3_CHANGED_POINTS),not unequal)
+	$(call eco3_points_fails,undecided,$(ECO3_DIFF_CASES)/undecided.json,$(ECO3_CHANGED_POINTS),undecided)
+	$(call eco3_points_fails,cut_list,$(ECO3_DIFF_CASES)/cut_list.json,$(ECO3_CHANGED_POINTS),of which the report lists)
+	$(call eco3_points_fails,no_report,$(ECO3_DIFF_CASES)/no_report.json,$(ECO3_CHANGED_POINTS),report not read)
+	@$(EQUIV_RUN) designs/cluster_eco3.json $(ECO3_DIFF_GOLDEN) $(EQUIV)/eco3_diff_same none $(THREADS) tct_tile \
+	  || { echo "same: release 1.2's netlist did not prove equal to itself"; exit 1; }
+	$(call eco3_points_fails,same,$(EQUIV)/eco3_diff_same/report.json,$(ECO3_CHANGED_POINTS),not unequal)
+
 .DEFAULT_GOAL := $(equiv_goal)
