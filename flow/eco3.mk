@@ -75,4 +75,9 @@ $(ECO3)/final/tct_cluster.gds: $(ECO3)/final/tct_cluster.def $(TILE_ECO2)/final/
 	  -rd lefs="$(CLUSTER_LEFS)" -rd cells="$(TILE_CELL_GDS)" -rd tile_gds=$(TILE_ECO2)/final/tct_tile.gds \
 	  -rd top=tct_cluster -rd out=$@ -r flow/cluster/gds.py
 
+# the sign-off configuration's [frozen] except list, from the change's edits
+.PHONY: eco3-frozen-list
+eco3-frozen-list: $(ECO3)/eco3.odb
+	python3 flow/eco3/frozen.py $(ECO3)/eco3.edits.tcl $(ECO3)/eco3.taken signoff/cluster_eco3.toml
+
 endif

@@ -9,6 +9,10 @@ set eco3_first_segment 30
 set eco3_segment 65
 set eco3_span 240
 
+# release 1.2's reach of the spares, in um, which the change keeps with the taken spares out
+set eco3_spare_distance 30
+set eco3_spare_kit_distance 60
+
 set ::clock_tree_built 1
 read_db $::env(FLOW_ECO_START)
 cluster_read_liberty $repair_corners
@@ -40,7 +44,8 @@ lappend liberty_files $tile_views/${tile_master}_ss.lib
 exec python3 flow/eco3/patch.py --start $build_dir/eco3.start.v --new $::env(FLOW_ECO_NETLIST) \
   --locations $build_dir/eco3.locations --liberty {*}$liberty_files \
   --rewire "mbist_mode=u_router.u_mbist_sync.stage\[1\]" --segment $eco3_segment \
-  --first-segment $eco3_first_segment --span $eco3_span \
+  --first-segment $eco3_first_segment --span $eco3_span --lef {*}[flow_lef_files] \
+  --distance $eco3_spare_distance --kit-distance $eco3_spare_kit_distance \
   --out $build_dir/eco3.edits.tcl --taken $build_dir/eco3.taken --report $build_dir/eco3.patch.rpt >@ stdout 2>@ stderr
 
 # each edit moves one pin; a net that loses or gains a pin is routed again

@@ -7,19 +7,29 @@ registers' fan-in cones that read a port through buffers onto the net of a regis
 is mended with one spare gate a register, on the register's old next-state net and one or two existing nets, found by
 their signatures among the nets near the register. Spares are taken from the free spares of the netlist (inputs on
 tie cells, output open), nearest the pins that they join. A new net longer than a segment gets repeaters from spare
-buffers on its way. The edits are written as Tcl for the routed database, and the patched netlist must match the new
-one on every register and output, or nothing is written.
+buffers on its way. Random patterns can miss a rare input (an OR term first matched on 65,536 patterns set a bit
+that only a TILE_STATE read with one address shows), so each register's patched next state is proved equal to the new
+one by a SAT miter of the two cones over the register states and ports, and a candidate that fails is passed over.
+The edits are written as Tcl for the routed database, and the patched netlist must match the new one on every
+register and output, or nothing is written.
 """
 import argparse
 import importlib.util
-import math
 import os
+import re
+import subprocess
 import sys
+import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 spec = importlib.util.spec_from_file_location("eco_cones", os.path.join(HERE, "..", "cluster", "eco_cones.py"))
 eco_cones = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(eco_cones)
+
+sys.path.insert(0, os.path.join(HERE, "..", "eco2"))
+from spares import BASE_KIT  # noqa: E402
+
+import numpy  # noqa: E402
 
 MASK = eco_cones.MASK
 
@@ -32,6 +42,203 @@ def fail(message):
 def plain(name):
     return name.replace("\\", "").strip()
 
+
+# liberty functions as Verilog expressions
+def verilog_function(function, inputs):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'()*&|+^]", function)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def parse_or():
+        left = parse_xor()
+        while peek() in ("+", "|"):
+            take()
+            left = f"({left} | {parse_xor()})"
+        return left
+
+    def parse_xor():
+        left = parse_and()
+        while peek() == "^":
+            take()
+            left = f"({left} ^ {parse_and()})"
+        return left
+
+    def parse_and():
+        left = parse_unary()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            left = f"({left} & {parse_unary()})"
+        return left
+
+    def parse_unary():
+        if peek() == "!":
+            take()
+            value = f"(~{parse_unary()})"
+        elif peek() == "(":
+            take()
+            value = parse_or()
+            if take() != ")":
+                fail(f"cannot read function {function}")
+        else:
+            token = take()
+            if token in ("0", "1"):
+                value = f"1'b{token}"
+            elif token in inputs:
+                value = f"{{{token}}}"
+            else:
+                fail(f"function {function} names unknown pin {token}")
+        while peek() == "'":
+            take()
+            value = f"(~{value})"
+        return value
+
+    expression = parse_or()
+    if position != len(tokens):
+        fail(f"cannot read function {function}")
+    return expression
+
+
+def identifier(text):
+    return re.sub(r"[^A-Za-z0-9_]", "_", text)
+
+
+# The combinational cone of a net as Verilog assignments, back to register states, ports and outputs without a
+# function, named as the simulation names their patterns, so that two netlists' cones share their inputs.
+def cone_verilog(netlist, sim, cells, roots, prefix, inputs, lines, keys):
+    names = {}
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in names:
+            continue
+        wire = f"{prefix}{len(names)}"
+        names[net] = wire
+        if net in eco_cones.CONSTANTS:
+            lines.append(f"  wire {wire} = 1'b{1 if eco_cones.CONSTANTS[net] else 0};")
+            continue
+        if net in netlist.ports:
+            leaf = "p_" + identifier(net)
+            inputs.add(leaf)
+            keys[leaf] = "port " + net
+            lines.append(f"  wire {wire} = {leaf};")
+            continue
+        if net not in sim.driver:
+            fail(f"{netlist.path}: net {net} has no driver")
+        name, pin = sim.driver[net]
+        master, connections = netlist.instances[name]
+        cell = cells[master]
+        function = cell["functions"].get(pin.split("[")[0])
+        if cell["sequential"]:
+            if function is not None and function.strip() in ("IQ", "IQN", "!IQ", "IQ'") and "D" in connections:
+                leaf = "r_" + identifier(eco_cones.register_name(name))
+                inputs.add(leaf)
+                keys[leaf] = "register " + eco_cones.register_name(name)
+                inverted = function.strip() in ("IQN", "!IQ", "IQ'")
+                lines.append(f"  wire {wire} = {'~' if inverted else ''}{leaf};")
+            else:
+                leaf = "s_" + identifier(f"{name}/{pin}")
+                inputs.add(leaf)
+                keys[leaf] = f"state {name}/{pin}" if "D" in connections else f"state {name}"
+                lines.append(f"  wire {wire} = {leaf};")
+            continue
+        if function is None:
+            leaf = "o_" + identifier(f"{name}/{pin}")
+            inputs.add(leaf)
+            keys[leaf] = f"output {name}/{pin}"
+            lines.append(f"  wire {wire} = {leaf};")
+            continue
+        pins = sorted(p for p, d in cell["pins"].items() if d == "input")
+        expression = verilog_function(function, pins)
+        for input_pin in pins:
+            if input_pin not in connections:
+                fail(f"{netlist.path}: pin {input_pin} of {name} is not connected")
+            stack.append(connections[input_pin])
+        lines.append((wire, expression, {p: connections[p] for p in pins}))
+    resolved = []
+    for line in lines:
+        if isinstance(line, tuple):
+            wire, expression, operands = line
+            for pin, net in operands.items():
+                expression = expression.replace(f"{{{pin}}}", names[net])
+            line = f"  wire {wire} = {expression};"
+        resolved.append(line)
+    lines[:] = resolved
+    return [names[root] for root in roots]
+
+
+# Whether a function of nets of the start (a Verilog expression on {0}, {1}, ...) equals a net of the new netlist for
+# every register state and port value, by yosys's SAT prover. The start's cones are written with the nets given.
+# Where they differ, the prover's model comes back as the simulation's pattern names with their values.
+def cones_equal(start, new, expression, new_root, folder):
+    inputs = set()
+    keys = {}
+    lines_a, lines_b = [], []
+    netlist, sim, cells, nets = start
+    wires = cone_verilog(netlist, sim, cells, nets, "a", inputs, lines_a, keys)
+    root_a = "(" + expression.format(*wires) + ")"
+    root_b = cone_verilog(*new, [new_root], "b", inputs, lines_b, keys)[0]
+    with open(os.path.join(folder, "miter.v"), "w") as file:
+        file.write("module miter(\n")
+        for leaf in sorted(inputs):
+            file.write(f"  input wire {leaf},\n")
+        file.write("  output wire differ\n);\n")
+        file.write("\n".join(lines_a + lines_b) + "\n")
+        file.write(f"  assign differ = {root_a} ^ {root_b};\nendmodule\n")
+    log = os.path.join(folder, "sat.log")
+    if os.path.exists(log):
+        os.remove(log)
+    result = subprocess.run(["yosys", "-q", "-p", "read_verilog miter.v; hierarchy -top miter; "
+                             "tee -q -o sat.log sat -prove differ 0 -show-inputs"], cwd=folder, capture_output=True,
+                            text=True)
+    text = open(log).read() if os.path.exists(log) else ""
+    if result.returncode == 0 and "no model found: SUCCESS" in text:
+        return True, None
+    if result.returncode == 0 and "model found: FAIL" in text:
+        model = {}
+        for line in text.splitlines():
+            words = line.split()
+            if len(words) == 4 and words[0].startswith("\\") and words[0][1:] in keys:
+                model[keys[words[0][1:]]] = int(words[1]) & 1
+        if len(model) != len(inputs):
+            fail(f"the SAT prover's model names {len(model)} of {len(inputs)} inputs")
+        return False, model
+    fail(f"the SAT prover gave no answer: {(result.stdout + result.stderr + text)[-400:]}")
+
+
+# values of a simulation made on a model, whose patterns are read as the nets are evaluated
+def evaluate(simulation, net):
+    saved = eco_cones.pattern
+    eco_cones.pattern = getattr(simulation, "model_pattern", saved)
+    try:
+        return simulation.value(net)
+    finally:
+        eco_cones.pattern = saved
+
+
+# simulations of both netlists on one input, the prover's model; names outside it keep their random patterns
+def simulations_on(model, start, new, cells):
+    random_pattern = eco_cones.pattern
+
+    def pattern(name):
+        if name in model:
+            return MASK if model[name] else 0
+        return random_pattern(name)
+
+    eco_cones.pattern = pattern
+    try:
+        first, second = eco_cones.Simulation(start, cells), eco_cones.Simulation(new, cells)
+        first.model_pattern, second.model_pattern = pattern, pattern
+        return first, second
+    finally:
+        eco_cones.pattern = random_pattern
 
 def main():
     parser = argparse.ArgumentParser()
@@ -50,6 +257,10 @@ def main():
                         help="longest wire in um from the source's own driver to the first repeater")
     parser.add_argument("--span", type=float, required=True,
                         help="longest wire in um that a spare BUFx4 may drive where no spare stands on the way")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell sizes, for the cells' centres")
+    parser.add_argument("--distance", type=float, required=True, help="reach of any spare in um")
+    parser.add_argument("--kit-distance", type=float, required=True, help="reach of each kind of the base kit in um")
+    parser.add_argument("--proofs", type=int, default=40, help="candidates a register given to the prover at most")
     parser.add_argument("--prefix", default="eco3")
     parser.add_argument("--out", required=True)
     parser.add_argument("--taken", required=True, help="the spares taken, one a line")
@@ -112,6 +323,8 @@ def main():
     if not changed:
         fail("no register changes its next state")
     note(f"{len(changed)} registers change: {' '.join(changed)}")
+    first_changed = list(changed)
+    folder = tempfile.mkdtemp(prefix="eco3_patch_")
 
     # fan-in cone of a net back to registers and ports
     def cone_pins(sim, net):
@@ -157,21 +370,55 @@ def main():
             free[name] = master
     note(f"{len(free)} free spares")
 
-    def take_spare(prefix, points):
-        best = None
-        for name, master in free.items():
-            if not master.startswith(prefix):
+    # Release 1.2's reach must hold with the taken spares out: every placed cell keeps a free spare within
+    # --distance and a free spare of each kind of the base kit within --kit-distance, measured between cell
+    # centres as the reach check does. A spare whose taking would break that is passed over.
+    sizes = {}
+    for path in arguments.lef:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    centres = {}
+    for name, (master, connections) in start.instances.items():
+        where = locations.get(plain(name))
+        if where is None or master not in sizes or cells.get(master) is None or master.startswith("TAPCELL"):
+            continue
+        centres[name] = (where[0] + sizes[master][0] / 2, where[1] + sizes[master][1] / 2)
+    cell_names = [n for n in centres if not plain(n).startswith("spare_")]
+    cell_points = numpy.array([centres[n] for n in cell_names])
+
+    kept = {}
+
+    def reach_kept(spare):
+        # free changes only when a spare is taken, which empties the cache
+        key = (spare, len(free))
+        if key in kept:
+            return kept[key]
+        kept[key] = reach_holds(spare)
+        return kept[key]
+
+    def reach_holds(spare):
+        master = free[spare]
+        point = numpy.array(centres[spare])
+        others = [n for n in free if n != spare]
+        checks = [(arguments.distance, others)]
+        if master in BASE_KIT:
+            checks.append((arguments.kit_distance, [n for n in others if free[n] == master]))
+        for limit, group in checks:
+            near = cell_points[numpy.abs(cell_points - point).sum(axis=1) <= limit]
+            if not len(near):
                 continue
-            where = place(name)
-            cost = sum(distance(where, point) for point in points)
-            if best is None or (cost, name) < best:
-                best = (cost, name)
-        if best is None:
-            return None
-        name = best[1]
-        del free[name]
-        taken.append(name)
-        return name
+            if not group:
+                return False
+            group_points = numpy.array([centres[n] for n in group])
+            nearest = numpy.abs(near[:, None, :] - group_points[None, :, :]).sum(axis=2).min(axis=1)
+            if (nearest > limit).any():
+                return False
+        return True
 
     def net_name():
         name = f"{arguments.prefix}_net_{len(new_nets)}"
@@ -237,7 +484,8 @@ def main():
             return arguments.span if free[node].startswith("BUFx4") else arguments.segment
 
         points = {"source": source_place, "sink": sink_place}
-        points.update({name: place(name) for name, master in free.items() if master.startswith("BUFx")})
+        points.update({name: place(name) for name, master in free.items()
+                       if master.startswith("BUFx") and reach_kept(name)})
         best_cost = {"source": (0, 0.0)}
         previous = {}
         done_nodes = set()
@@ -293,10 +541,10 @@ def main():
 
     # One spare gate a register on its old next state and existing nets near it; where none serves, a NAND2 or
     # NOR2 spare first makes the gate's operand of two nets near it.
-    def nearest_free(prefix, points):
+    def nearest_free(prefix, points, centre):
         best = None
         for name, master in free.items():
-            if master.startswith(prefix):
+            if master.startswith(prefix) and distance(place(name), centre) <= arguments.search and reach_kept(name):
                 cost = sum(distance(place(name), point) for point in points)
                 if best is None or (cost, name) < best:
                     best = (cost, name)
@@ -305,7 +553,8 @@ def main():
     def driver_place(net):
         return place(sim.driver[net][0])
 
-    INNER = [("NAND2x1", lambda a, b: (a & b) ^ MASK), ("NOR2x1", lambda a, b: (a | b) ^ MASK)]
+    INNER = [("NAND2x1", lambda a, b: (a & b) ^ MASK), ("NOR2x1", lambda a, b: (a | b) ^ MASK),
+             ("AND2x2", lambda a, b: a & b), ("OR2x2", lambda a, b: a | b)]
 
     for register in changed:
         instance = sim.registers[register]
@@ -332,41 +581,95 @@ def main():
         def serves(value):
             return (old & value) == target if kind == "and" else (old | value) == target
 
+        # one net alone, two nets in the second pair of an AO22 or OA22, or two nets behind a NAND2 or NOR2
         solutions = []
         for net in nets:
             if serves(values[net]):
                 solutions.append(([net], None))
-        if not solutions:
-            for index, a in enumerate(nets):
-                for b in nets[index + 1:]:
-                    for inner, function in INNER:
-                        if serves(function(values[a], values[b])):
-                            solutions.append(([a, b], inner))
+        pair = (lambda a, b: a | b) if kind == "and" else (lambda a, b: a & b)
+        for index, a in enumerate(nets):
+            for b in nets[index + 1:]:
+                if serves(pair(values[a], values[b])):
+                    solutions.append(([a, b], "pair"))
+                for inner, function in INNER:
+                    if serves(function(values[a], values[b])):
+                        solutions.append(([a, b], inner))
         if not solutions:
             fail(f"{register}: no spare gate of the kit, alone or behind a NAND2 or NOR2, makes its new next state "
                  f"from nets within {arguments.search} um")
 
-        outer_kinds = ["AND2x2", "OA22x2"] if kind == "and" else ["OR2x2", "AO22x1"]
-        best = None
+        # The gate that joins the old state and the operand, in the order of the delay that it adds to the old
+        # state's path: an AND2 or OR2, a NAND2 or NOR2 with a spare inverter behind it, or an OA22 or AO22, whose
+        # first pair loads the old state twice (an AO22 there cost read_data[8] 9 ps more than an OR2, trial E2).
+        outer_kinds = [("AND2x2",), ("NAND2x1", "INVx2"), ("OA22x2",)] if kind == "and" else \
+            [("OR2x2",), ("NOR2x1", "INVx2"), ("AO22x1",)]
+        ranked = []
         for operands, inner in solutions:
             points = [here, place(sim.driver[old_net][0])] + [driver_place(n) for n in operands]
             for outer in outer_kinds:
-                found = nearest_free(outer, points)
+                if inner == "pair" and outer[0][:4] not in ("OA22", "AO22"):
+                    continue
+                found = nearest_free(outer[0], points, here)
                 if found is None:
                     continue
-                key = (len(operands), found[0], found[1], operands, inner or "")
-                if best is None or key < best[0]:
-                    best = (key, outer, found[1], operands, inner)
+                spares = len(outer) + (0 if inner in (None, "pair") else 1)
+                ranked.append(((outer_kinds.index(outer), spares, found[0], found[1], operands, inner or ""),
+                               outer, found[1], operands, inner))
+        if not ranked:
+            fail(f"{register}: no free spare within {arguments.search} um of the kinds that would serve")
+        ranked.sort()
+
+        # The first candidate, in order of spares and distance, that the prover finds equal. Each model that it
+        # gives for an unequal one is simulated, and the candidates that it refutes too are passed over.
+        joint = " & " if kind == "and" else " | "
+        new_root = new.instances[new_sim.registers[register]][1]["D"]
+
+        def expression_of(inner):
+            if inner is None:
+                return "{0}" + joint + "{1}"
+            if inner == "pair":
+                return "{0}" + joint + "({1}" + (" | " if kind == "and" else " & ") + "{2})"
+            gate = " & " if inner.startswith(("NAND", "AND")) else " | "
+            return "{0}" + joint + ("~" if inner.startswith("N") else "") + "({1}" + gate + "{2})"
+
+        def value_on(simulation, operands, inner):
+            old_value = evaluate(simulation, old_net)
+            values_on = [evaluate(simulation, n) for n in operands]
+            if inner is None:
+                operand_value = values_on[0]
+            elif inner == "pair":
+                operand_value = pair(*values_on)
+            else:
+                operand_value = dict(INNER)[inner](*values_on)
+            return (old_value & operand_value) if kind == "and" else (old_value | operand_value)
+
+        models = []
+        best = None
+        tried = 0
+        for candidate in ranked:
+            key, outer, spare, operands, inner = candidate
+            if any(value_on(first, operands, inner) != evaluate(second, new_root) for first, second in models):
+                continue
+            tried += 1
+            equal, model = cones_equal((start, sim, cells, [old_net] + operands), (new, new_sim, cells),
+                                       expression_of(inner), new_root, folder)
+            if equal:
+                best = candidate
+                break
+            models.append(simulations_on(model, start, new, cells))
+            if tried >= arguments.proofs:
+                break
+        note(f"{register}: {tried} candidates proved, {len(models)} refuted by the prover's models")
         if best is None:
-            fail(f"{register}: no free spare of the kinds that would serve")
+            fail(f"{register}: none of the {tried} candidates that the patterns gave proves equal")
         key, outer, spare, operands, inner = best
         del free[spare]
         taken.append(spare)
         operand = operands[0]
-        if inner is not None:
-            found = nearest_free(inner, [driver_place(operands[0]), driver_place(operands[1]), place(spare)])
+        if inner not in (None, "pair"):
+            found = nearest_free(inner, [driver_place(operands[0]), driver_place(operands[1]), place(spare)], here)
             if found is None:
-                fail(f"{register}: no free {inner} spare")
+                fail(f"{register}: no free {inner} spare within {arguments.search} um")
             inner_spare = found[1]
             del free[inner_spare]
             taken.append(inner_spare)
@@ -381,19 +684,57 @@ def main():
         master = start.instances[spare][0]
         pins = sorted(p for p, d in cells[master]["pins"].items() if d == "input")
         out_pin = [p for p, d in cells[master]["pins"].items() if d == "output"][0]
-        # AND2 and OR2 take the old state on A and the operand on B; OA22 and AO22 both on each pair
+        # AND2, OR2, NAND2 and NOR2 take the old state on A and the operand on B; OA22 and AO22 take the old state
+        # on both pins of the first pair, and the operand, or the two nets of a pair, on the second
         for pin in pins:
-            connect(spare, pin, old_net if pin in ("A", "A1", "A2") else operand)
+            if pin in ("A", "A1", "A2"):
+                connect(spare, pin, old_net)
+            elif inner == "pair":
+                connect(spare, pin, operands[0] if pin == "B1" else operands[1])
+            else:
+                connect(spare, pin, operand)
         connect(spare, out_pin, output)
+        if len(outer) == 2:
+            found = nearest_free(outer[1], [place(spare), here], here)
+            if found is None:
+                fail(f"{register}: no free {outer[1]} spare within {arguments.search} um")
+            inverter = found[1]
+            del free[inverter]
+            taken.append(inverter)
+            inverted = net_name()
+            edits.append(f"eco3_new_net {{{inverted}}}")
+            connect(inverter, "A", output)
+            connect(inverter, "Y", inverted)
+            note(f"{register}: {plain(inverter)} ({start.instances[inverter][0]}) inverts {plain(spare)}")
+            output = inverted
         connect(instance, "D", output)
-        note(f"{register}: {plain(spare)} ({master}) as {kind} of {old_net} with {operand}, "
-             f"{key[1]:.1f} um of pin distance")
+        note(f"{register}: {plain(spare)} ({master}) as {kind} of {old_net} with "
+             f"{' and '.join(operands) if inner == 'pair' else operand}, {key[2]:.1f} um of pin distance")
 
-    # the whole patched netlist against the new one
+    # the whole patched netlist against the new one, and each changed register's next state proved
     sim = eco_cones.Simulation(start, cells)
     changed, extra, outputs = differences(sim)
     if changed or outputs:
         fail(f"the patched netlist still differs: registers {changed[:10]} outputs {outputs[:10]}")
+    for register in first_changed:
+        old_root = start.instances[sim.registers[register]][1]["D"]
+        new_root = new.instances[new_sim.registers[register]][1]["D"]
+        if not cones_equal((start, sim, cells, [old_root]), (new, new_sim, cells), "{0}", new_root, folder):
+            fail(f"{register}: the patched next state is not equal to the new one")
+    note(f"the next states of the {len(first_changed)} changed registers are proved equal to the new netlist's")
+
+    # the reach once every spare is taken
+    for limit, group, label in [(arguments.distance, list(free), "a spare")] + \
+            [(arguments.kit_distance, [n for n in free if free[n] == kind], kind) for kind in BASE_KIT]:
+        group_points = numpy.array([centres[n] for n in group])
+        worst = 0.0
+        for first in range(0, len(cell_points), 2000):
+            block = cell_points[first:first + 2000]
+            distances = numpy.abs(block[:, None, :] - group_points[None, :, :]).sum(axis=2)
+            worst = max(worst, float(distances.min(axis=1).max()))
+        if worst > limit:
+            fail(f"with the spares taken, a cell is {worst:.2f} um from {label}, beyond {limit:g} um")
+        note(f"reach of {label} with the spares taken: {worst:.2f} um")
     note(f"patched netlist matches the new one on {len(new_sim.registers)} registers and every output; "
          f"{len(taken)} spares taken")
 
