@@ -296,8 +296,11 @@ include flow/eco1.mk
 include flow/eco2.mk
 include flow/eco2_bench.mk
 include flow/eco2_checks.mk
+include flow/eco3_handoff.mk
 include flow/eco2_handoff.mk
 include flow/eco3.mk
+include flow/eco3_bench.mk
+include flow/eco3_checks.mk
 
 include flow/check/checks.mk
 include tools/checks.mk
