@@ -181,7 +181,8 @@ tile-stage-selftest: $(TILE)/place.odb
 # beside the flow
 SIGNOFF_OUT := build/signoff
 
-LANDING := tile-function cluster-function eco1-function,eco1-bench-selftest,eco2-function,eco2-bench-selftest tile-mutants cluster-mutants \
+LANDING := tile-function cluster-function eco1-function,eco1-bench-selftest,eco2-function,eco2-bench-selftest,eco3-function,eco3-bench-selftest \
+  tile-mutants cluster-mutants \
   cluster-power-sources-selftest,tile,tile-equiv,tile-equiv-selftest,tile-early,cluster-synth,cluster-equiv-synth,cluster-early,cluster
 
 ci:
@@ -206,11 +207,12 @@ cluster-early: build/cluster/synth/tct_cluster.v
 	signoff run signoff/cluster.toml --early build/cluster/synth/tct_cluster.v
 
 
-# The whole sign-off of release 1.2, outside CI: both levels of release 1.0 from RTL to GDS, release 1.1's change on
-# the routed top, release 1.2's change on both routed levels, the sign-off command on both levels of release 1.2 with
-# the release bars, the project's own checks and the hand-off views. Each line runs its lanes side by side. The top's
-# sign-off starts after the tile's, whose power and judged GDS it reads when it starts. The sign-off runs of releases
-# 1.0 and 1.1 are left out (tile-signoff, cluster-signoff, eco1-signoff).
+# The whole sign-off of release 1.3, outside CI: both levels of release 1.0 from RTL to GDS, release 1.1's change on
+# the routed top, release 1.2's change on both routed levels, release 1.3's metal-only change on the routed top, the
+# sign-off command on the tile (release 1.2's) and on release 1.3's top with the release bars, the project's own
+# checks and the hand-off views. Each line runs its lanes side by side. The top's sign-off starts after the tile's,
+# whose power and judged GDS it reads when it starts. The sign-off runs of releases 1.0 to 1.2's top are left out
+# (tile-signoff, cluster-signoff, eco1-signoff, eco2-signoff).
 SIGNOFF_BARS ?= --release
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_CLUSTER_CORES ?= 10
@@ -220,18 +222,19 @@ comma := ,
 space := $(subst x,,x) $(subst x,,x)
 signoff_lane = $(subst $(space),$(comma),$(strip $(1)))
 
-SIGNOFF_LAYOUTS := $(call signoff_lane,cluster-final eco1-final tile-eco2-final eco2-final)
+SIGNOFF_LAYOUTS := $(call signoff_lane,cluster-final eco1-final tile-eco2-final eco2-final eco3-final)
 SIGNOFF_TILE_CHECKS := $(call signoff_lane,tile-eco2-equiv tile-eco2-equiv-selftest tile-eco2-scan tile-eco2-scan-selftest \
   tile-eco2-march tile-eco2-march-selftest tile-eco2-views-selftest)
-SIGNOFF_ECO2_CHECKS := $(call signoff_lane,eco2-equiv eco2-equiv-selftest eco2-scan-chains eco2-scan-chains-selftest \
-  eco2-scan eco2-scan-selftest eco2-march eco2-march-selftest eco2-reset-check eco2-reset-check-selftest \
-  tile-eco2-targets tile-eco2-targets-selftest tile-eco2-check tile-eco2-check-selftest eco2-check eco2-check-selftest \
-  eco2-reach eco2-reach-selftest)
-SIGNOFF_BOTH_CHECKS := $(call signoff_lane,eco2-flat-timing eco2-flat-timing-selftest eco2-capture-hold \
-  eco2-capture-hold-selftest) $(call signoff_lane,eco2-ir-sum eco2-ir-sum-selftest) \
-  $(call signoff_lane,eco2-clock-figures eco2-clock-figures-selftest) $(call signoff_lane,handoff handoff-selftest)
+SIGNOFF_ECO3_CHECKS := $(call signoff_lane,eco3-equiv eco3-equiv-selftest eco3-diff eco3-diff-selftest eco3-scan-chains \
+  eco3-scan-chains-selftest eco3-scan eco3-scan-selftest eco3-march eco3-march-selftest eco3-reset-check \
+  eco3-reset-check-selftest tile-eco2-targets tile-eco2-targets-selftest tile-eco2-check tile-eco2-check-selftest \
+  eco3-check eco3-check-selftest eco3-reach eco3-reach-selftest)
+SIGNOFF_BOTH_CHECKS := $(call signoff_lane,eco3-flat-timing eco3-flat-timing-selftest eco3-capture-hold \
+  eco3-capture-hold-selftest) $(call signoff_lane,eco3-ir-sum eco3-ir-sum-selftest) \
+  $(call signoff_lane,eco3-clock-figures eco3-clock-figures-selftest) \
+  $(call signoff_lane,handoff-1.2-tile handoff handoff-selftest)
 
-.PHONY: tile-signoff cluster-signoff eco1-signoff tile-eco2-signoff eco2-signoff
+.PHONY: tile-signoff cluster-signoff eco1-signoff tile-eco2-signoff eco2-signoff eco3-signoff
 
 tile-signoff:
 	signoff run signoff/tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_BARS)
@@ -248,12 +251,15 @@ tile-eco2-signoff:
 eco2-signoff:
 	signoff run signoff/cluster_eco2.toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
 
+eco3-signoff:
+	signoff run signoff/cluster_eco3.toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
+
 signoff:
 	@tests/landing.sh tile-final,cluster-tile-snapshot,check-cell-models || exit 1; \
 	tests/landing.sh $(SIGNOFF_LAYOUTS) || exit 1; \
 	status=0; \
-	tests/landing.sh tile-eco2-signoff $(SIGNOFF_TILE_CHECKS) $(SIGNOFF_ECO2_CHECKS) || status=1; \
-	tests/landing.sh eco2-signoff || status=1; \
+	tests/landing.sh tile-eco2-signoff $(SIGNOFF_TILE_CHECKS) $(SIGNOFF_ECO3_CHECKS) || status=1; \
+	tests/landing.sh eco3-signoff || status=1; \
 	tests/landing.sh $(SIGNOFF_BOTH_CHECKS) || status=1; \
 	exit $$status
 

@@ -30,6 +30,12 @@ handoff_release_1_2 = HANDOFF=$(HANDOFF_RELEASE_1_2) HANDOFF_RELEASE=1.2
 handoff-1.2:
 	@$(MAKE) --no-print-directory handoff $(handoff_release_1_2)
 
+# release 1.2's tile views alone, which release 1.3 hands off as they are; the release run needs no sign-off run of
+# release 1.2's top for them
+.PHONY: handoff-1.2-tile
+handoff-1.2-tile:
+	@$(MAKE) --no-print-directory $(addprefix $(HANDOFF_RELEASE_1_2_TILE)/,$(HANDOFF_TILE_FILES)) $(handoff_release_1_2)
+
 handoff-1.1: export HANDOFF_RELEASE = 1.1
 handoff-1.0: export HANDOFF_RELEASE = 1.0
 
