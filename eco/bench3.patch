@@ -47,7 +47,7 @@ diff -ru a/tb/tct_cluster_tb.sv b/tb/tct_cluster_tb.sv
          break;
        end
      end
-@@ -1665,6 +1673,234 @@
+@@ -1665,6 +1673,279 @@
      expect_quiet();
    endtask
  
@@ -191,11 +191,56 @@ diff -ru a/tb/tct_cluster_tb.sv b/tb/tct_cluster_tb.sv
 +                     value, edge_name("W", op_ready_moved - register_edge), expected[0]));
 +  endtask
 +
-+  // The tiles' engines run their element to its end after mbist_mode falls. Its bist_done comes N + 5 cycles
-+  // after bist_valid and returns through two registers, 519 cycles for the longest element (512 operations). The
-+  // host waits that long after the fall before the next start, else the stale done can end an element of the new
-+  // run early and every macro reads as failing.
-+  int restart_wait = 520;
++  // mbist_mode's minimum high and low times, counted in rising edges of clk that see the level
++  int mode_high_min = 4;
++  int mode_low_min = 530;
++  int mode_edges;
++  logic mode_level;
++  bit run_possible;
++  bit stopping_fall;
++
++  initial begin
++    mode_edges = 0;
++    mode_level = 1'b0;
++    run_possible = 0;
++    stopping_fall = 0;
++  end
++
++  // A run may be in progress from a start write on the bus until a read of MBIST gives running 0. A fall stops
++  // the run if one may be in progress at the fall or a start write is on the bus at one of the three edges after
++  // it, which end cycles X to X + 2 and so cover a start in cycles X to F - 1.
++  always @(posedge clk) begin
++    if (apb_psel && apb_paddr == ADDR_MBIST) begin
++      if (apb_pwrite && apb_pwdata[0]) run_possible = 1;
++      else if (!apb_pwrite && apb_penable && apb_pready && !apb_pslverr && !apb_prdata[0]) run_possible = 0;
++    end
++    mode_edges++;
++    if (mode_level === 1'b0 && mode_edges <= 3 && run_possible) stopping_fall = 1;
++  end
++
++  always @(mbist_mode) begin
++    if (mode_level === 1'b1 && mbist_mode === 1'b0) begin
++      if (mode_edges < mode_high_min)
++        fail($sformatf("mbist_mode high for %0d cycles, expected at least %0d", mode_edges, mode_high_min));
++      stopping_fall = run_possible;
++    end else if (mode_level === 1'b0 && mbist_mode === 1'b1) begin
++      if (stopping_fall && mode_edges < mode_low_min)
++        fail($sformatf("mbist_mode low for %0d cycles after a fall that stops a run, expected at least %0d",
++                       mode_edges, mode_low_min));
++      stopping_fall = 0;
++    end
++    if (mbist_mode === 1'b0 || mbist_mode === 1'b1) begin
++      if (mbist_mode !== mode_level) mode_edges = 0;
++      mode_level = mbist_mode;
++    end
++  end
++
++  // The tiles' engines run their element to its end after mbist_mode falls. The last element that the
++  // controller issues reaches them by the 6th edge after the fall, and a bist_done of the longest element (512
++  // operations) would be back through the two return registers by the 525th. The host keeps mbist_mode low for
++  // 530 cycles, so the next run begins at the 535th edge at the earliest, else the stale done can end an element
++  // of the new run early and every macro reads as failing.
++  int restart_wait = 530;
 +
 +  // mbist_mode changed off the clock edges at three phases of the period, against op_ready and the controller
 +  task automatic mbist_mode_phases();
@@ -282,7 +327,7 @@ diff -ru a/tb/tct_cluster_tb.sv b/tb/tct_cluster_tb.sv
    // apb access driven on clk for test mode, with cycles counting the clk cycles of apb_psel high
    task automatic apb_clock_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
                                    output bit error, output int cycles);
-@@ -1787,6 +2023,7 @@
+@@ -1787,6 +2068,7 @@
          run_mbist();
          held_exponent_load();
          held_header();
@@ -290,7 +335,7 @@ diff -ru a/tb/tct_cluster_tb.sv b/tb/tct_cluster_tb.sv
        end
        "mbist_fault": begin
          cycle_limit = 160000;
-@@ -1794,6 +2031,7 @@
+@@ -1794,6 +2076,7 @@
          cut_load();
          credits_in_test();
          early_start();

@@ -12,11 +12,13 @@ eco3-function: eco3-sources
 # The new cases run inside the runs mbist and mbist_fault, because the bench may have twelve runs at most. Each must
 # fail on a copy of the patched rtl/ with a fault of its own from tests/cases/eco3_bench, with its messages, and the
 # run must end BENCH FAIL. The late mode fault gives the controller the synchronized mbist_mode one cycle after the
-# router, and the stages fault gives both a third synchronizer stage, which only the op_ready windows see.
+# router, and the stages fault gives both a third synchronizer stage, which only the op_ready windows see. The last
+# two faults patch the bench's own copy instead, to show that its check of mbist_mode's minimum times fails on a
+# restart with the pin low for 529 cycles and on a pulse high for 3.
 ECO3_SELFTEST = $(ECO3)/bench_selftest
 ECO3_CELLS = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 ECO3_BENCH_FAULTS := mbist_raw_mode mbist_late_mode mbist_sync_stages mbist_done_started mbist_done_failing \
-  mbist_fall_ignored mbist_version
+  mbist_fall_ignored mbist_version mbist_restart_early mbist_short_high
 ECO3_RUNS_mbist_raw_mode := test=mbist
 ECO3_MESSAGES_mbist_raw_mode := MBIST reads [0-9a-f]* after a start seen at W + 1, op_ready falling at W + 2;\
   MBIST reads [0-9a-f]* at W, op_ready rising at W after mbist_mode fell
@@ -35,16 +37,20 @@ ECO3_MESSAGES_mbist_fall_ignored := MBIST reads [0-9a-f]* after mbist_mode fell 
   test after a test cut short ends with MBIST
 ECO3_RUNS_mbist_version := test=test_mode
 ECO3_MESSAGES_mbist_version := ID.version reads 02, expected 03
+ECO3_RUNS_mbist_restart_early := test=mbist_fault
+ECO3_MESSAGES_mbist_restart_early := mbist_mode low for 529 cycles after a fall that stops a run, expected at least 530
+ECO3_RUNS_mbist_short_high := test=mbist_fault
+ECO3_MESSAGES_mbist_short_high := mbist_mode high for 3 cycles, expected at least 4
 
 eco3-bench-selftest: eco3-sources
 	@rm -rf $(ECO3_SELFTEST) && mkdir -p $(ECO3_SELFTEST)
 	@failed=0; \
 	fault_case() { \
 	  fault=$$1; runs=$$2; messages=$$3; build=$(ECO3_SELFTEST)/$$fault; \
-	  mkdir -p $$build && cp -r $(ECO3_SRC)/rtl $$build/; \
+	  mkdir -p $$build && cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $$build/; \
 	  patch -p1 -s -d $$build --no-backup-if-mismatch < tests/cases/eco3_bench/$$fault.patch \
 	    || { echo "$$fault: tests/cases/eco3_bench/$$fault.patch does not apply"; exit 1; }; \
-	  sed -e "s|^rtl/|$$build/rtl/|" -e 's|^model/|$(ECO3_SRC)/model/|' -e 's|^tb/|$(ECO3_SRC)/tb/|' tb/cluster.f \
+	  sed -e "s|^rtl/|$$build/rtl/|" -e 's|^model/|$(ECO3_SRC)/model/|' -e "s|^tb/|$$build/tb/|" tb/cluster.f \
 	    > $$build/cluster.f; \
 	  verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style --top-module tct_cluster_tb \
 	    -f $$build/cluster.f -v $(ECO3_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
