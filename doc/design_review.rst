@@ -11,10 +11,12 @@ refusal of release 1.1, made on its interface text alone while the RTL change
 was a first draft, which then took the fixes. DR-28 to DR-32 come from a
 review of release 1.2's spare-cell plan and scan change against the
 requirements and release 1.1's change, made on the plan's text before the
-recorded layouts. Runs named here are runs of the cluster
-testbench unless they are marked as tile runs. Every named testbench run
-passes at the latest functional sign-off of its level. A check marked
-planned does not exist yet.
+recorded layouts. DR-33 to DR-37 come from a review of release 1.3's plan
+against its RTL and its trial layout E1. Runs named here are runs of the
+cluster testbench unless they are marked as tile runs. Every named testbench
+run of releases 1.0 to 1.2 passes at the latest functional sign-off of its
+level. The checks of release 1.3 named in DR-22 and DR-33 to DR-37 have no
+recorded result here yet. A check marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -253,11 +255,15 @@ planned does not exist yet.
      - serious
      - The host reads MBIST after its start write and writes start again
        until running reads 1. The behaviour is that of release 1.0 and the
-       RTL of the controller is unchanged.
-     - fixed (document)
+       RTL of the controller is unchanged. Release 1.3 fixes it in the
+       hardware. Every start written with no run in progress clears done,
+       so a refused start reads running 0 and done 0.
+     - fixed (document), fixed in release 1.3
      - cluster bench of release 1.2, runs mbist_fault: a start written before
        ``mbist_mode`` rises leaves MBIST at 00000006, and the start written
-       again runs
+       again runs. In release 1.3's bench (``eco/bench3.patch``) the same
+       start leaves MBIST at 00000004 in run mbist_fault, and a start with
+       ``mbist_mode`` low after a passing run leaves 00000000 in run mbist
    * - DR-23
      - The refusal window was given as from the cycle after the rise to the
        cycle after the fall in one place and as R + 1 to F in another.
@@ -356,3 +362,83 @@ planned does not exist yet.
      - fixed (document)
      - none until that change's own sign-off, whose [frozen] table can hold
        the other layers
+   * - DR-33
+     - Release 1.3's select term for ID version bit 8 was matched on
+       random-pattern signatures alone and was bit 9 of whatever register
+       is read. Bit 8 of ERROR, MBIST_FAIL0 to MBIST_FAIL2 and TILE_STATE
+       then reads as bit 8 OR bit 9, so tile 1's ``e_out`` mismatch alone
+       reads ERROR 0x00000300 (trial E1). The equivalence check and the
+       gate-level march both show it.
+     - serious
+     - Every candidate net is proved by a SAT miter of its cone and the
+       synthesis's cone over the register states and ports, and the
+       prover's counterexamples refute the other candidates. No edit is
+       written until the next states of all 15 changed registers are proved
+       equal to the synthesis of release 1.3's RTL. The select term is now
+       a spare NOR2 of two existing nets.
+     - fixed
+     - ``make eco3-equiv`` (the changed top against that synthesis), the
+       gate-level march on the changed top (``make eco3-march``), which
+       reads TILE_STATE while a tile is busy, and the mapping's own proof in
+       ``make eco3-layout``
+   * - DR-34
+     - A low pulse of two cycles on ``mbist_mode`` at an element's issue
+       edge stops the controller, but every tile starts the element once
+       the pin is high again. Its done reaches the sequencer at the 523rd
+       edge after the fall, not the 519th that the text gave. A start at the
+       519th, which the text allowed, counts it as the end of element 0, so
+       a run on fault-free macros ends with all 80 fail bits set. A high
+       pulse that the synchronizer misses still switches the collars.
+     - serious
+     - ``mbist_mode`` has a minimum high time of 4 cycles and, after a fall
+       that stops a run, a minimum low time of 530 cycles. The bound is
+       taken from the latest element that the controller can issue (the
+       tiles' 6th edge after the fall, done at the sequencer by the 525th),
+       and the host's wait of 530 cycles covers it by 10 edges without the
+       APB write's latency. The two table rows that assumed the pin stays
+       low are corrected.
+     - fixed (document), test open
+     - none yet. No bench case drops ``mbist_mode`` for a short pulse or
+       checks its minimum low or high time. Release 1.3's bench case of a
+       fall mid-element (run mbist_fault) waits 520 cycles before the rise,
+       10 fewer than the minimum low time.
+   * - DR-35
+     - Release 1.3's done gate took the OA22 of the controller's island,
+       the only one within 60 µm of 877 cells around the MBIST sequencer,
+       so release 1.2's reach of each kind of the kit within 60 µm no
+       longer held for those cells (trial E1).
+     - serious
+     - The mapping passes over any spare whose taking breaks release 1.2's
+       reach (any spare within 30 µm, each kind of the base kit within
+       60 µm). Done's gate is made of two NAND2 and an inverter. With the
+       six spares of trial E3 out, the farthest cell is 26.73 µm from a
+       free spare and at most 55.94 µm from a free spare of each kind.
+     - fixed
+     - ``make eco3-reach`` on the final layout
+   * - DR-36
+     - The span across the middle row was derived on M7 (240 µm at
+       117 ps), but the route has no layer rule and put the net 182 µm on
+       M5 and 34 µm on M4 down the channel between tiles 4 and 5, and only
+       3.6 µm on M7 (trial E1). The first wire's driver is an RVT
+       ``INVx1``, not the LVT ``INVx2`` of the island distance.
+     - moderate
+     - The span is derived on M5, the layer that the router takes (222 µm
+       at about 150 ps), and the first 27.5 µm with the real ``INVx1``
+       (about 27 ps). The route is not held to M7. The span's slew and the
+       path's slack are left to sign-off.
+     - fixed (document)
+     - the derivation on M5 (specification, Release 1.3), and the
+       electrical (slew against 0.32 ns) and slack checks of
+       ``cluster_eco3``'s sign-off
+   * - DR-37
+     - The specification's goal for nets rerouted was a placeholder, and
+       the sign-off configuration's 32 counted the trial's five spares,
+       not the three that the plan described.
+     - minor
+     - The specification lists the six spares that the mapping takes and
+       derives 33 from them, the 17 nets of the plan and at most one
+       released held net over each of the 16 signal pins. The sign-off
+       configuration carries 33. Trial E3 routed 19.
+     - fixed
+     - the goals check of ``cluster_eco3``'s sign-off (nets rerouted at
+       most 33)

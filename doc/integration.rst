@@ -79,8 +79,9 @@ team:
   chain.
 * One top chain holds three more flops, and the polarity of the flops behind
   them on it is inverted (see Scan connection).
-* ``make handoff`` writes release 1.2's views, ``make handoff-1.1`` those of
-  release 1.1 and ``make handoff-1.0`` those of release 1.0's top.
+* ``make handoff-1.2`` writes release 1.2's views into
+  ``build/handoff_1.2/``, ``make handoff-1.1`` those of release 1.1 and
+  ``make handoff-1.0`` those of release 1.0's top.
 
 Metal-only changes
 ------------------
@@ -105,6 +106,50 @@ A change in the tile changes all eight tiles, since the cluster places one
 tile cell eight times. A change larger than the spares within reach, such as
 release 1.1's, needs a base-layer change.
 
+Release 1.3
+===========
+
+Release 1.3 changes the top alone, in its metal layers. The MBIST controller
+reads the router's synchronized ``mbist_mode``, so it sees an edge of the pin
+in the same cycle as the operand port, and a start written while no run is in
+progress clears done whether or not it runs. ID version reads 0x03. What
+changes for the chip team:
+
+* Only the masks of M1 to M7 and of the vias V1 to V6 of the top change. M8,
+  M9, V7, V8 and every layer below M1 are release 1.2's. The top keeps its
+  outline, pins, tiles, power grid and clock tree, and no cell is added,
+  removed, moved or resized.
+* The tile is release 1.2's. Its GDS, abstract, netlists, parasitics and
+  timing views are the same files, byte for byte.
+* The change takes six of the top's spares, wired in on M1 and M2 as in the
+  metal-only procedure above: ``spare_3_23`` (``BUFx4``), ``spare_4_9`` and
+  ``spare_4_2`` (``NAND2x1``), ``spare_4_0`` (``INVx2``), ``spare_3_22``
+  (``NOR2x1``) and ``spare_3_26`` (``OR2x2``). These are no longer free for
+  a later fix. The specification's section Release 1.3 gives the plan.
+* The top keeps release 1.2's reach. Every placed standard cell still has a
+  free spare within 30 µm and a free spare of each kind of the whole kit
+  within 60 µm, since the mapping passes over any spare whose taking would
+  break that. In trial E3 the farthest cell is 26.73 µm from a free spare
+  and 55.94 µm from the nearest free ``XOR2x1``, the kind that stands
+  farthest. ``make eco3-reach`` checks the final layout.
+* ``mbist_mode`` needs more than a clean edge. Once raised it stays high for
+  at least 4 cycles of ``clk``, and once lowered after a start write and
+  before done reads 1 it stays low for at least 530 cycles (see BIST
+  connection).
+* The host's MBIST procedure (see BIST connection) changes in three places.
+  The host waits for the synchronizer after it raises ``mbist_mode``. A start
+  that the controller refuses now reads running 0 and done 0, so an old done
+  is never read as a pass. After lowering ``mbist_mode`` during a run, the
+  host keeps it low until the tiles' BIST engines have finished, before it
+  raises it for the next start.
+* ``make handoff`` writes release 1.3's views (see Hand-off views). The
+  tile's are copied from release 1.2's hand-off, which ``make handoff-1.2``
+  writes and keeps in ``build/handoff_1.2/``. The top's spare list marks the
+  six spares taken.
+
+The top's figures elsewhere in these notes are those of the releases before.
+No sign-off figure of release 1.3 is given here yet.
+
 Hand-off views
 ==============
 
@@ -116,13 +161,18 @@ written only from a final file that exists, and the target never rebuilds a
 layout. If a view is missing or fails its read-back, the target fails and
 names the view.
 
-The views are those of release 1.2, the tile and the top with their spare
-cells. The tile's abstract must be release 1.0's byte for byte, so that the
-die needs no change for it. The abstract written from the changed tile holds
+The views are those of release 1.3, release 1.2's tile and the changed top.
+The tile's views are not written again. ``make handoff`` copies them from
+release 1.2's hand-off in ``build/handoff_1.2/tile/``, which
+``make handoff-1.2`` writes (``make handoff-1.2-tile`` writes the tile's
+views alone), and each copy must be that file byte for byte. The tile's
+abstract must be release 1.0's byte for byte, so that the die needs no
+change for it. The abstract written from the changed tile holds
 the same pins in another order, so it is compared with release 1.0's pin by
 pin, and release 1.0's file is handed off. The tile abstract that the
 cluster's views were made with must be that file too. Otherwise the hand-off
-fails. ``make handoff-1.1`` writes the views of release 1.1 into
+fails. ``make handoff-1.2`` writes the views of release 1.2 into
+``build/handoff_1.2/``, ``make handoff-1.1`` those of release 1.1 into
 ``build/handoff_1.1/``, and ``make handoff-1.0`` then writes release 1.0's
 top into ``build/handoff_1.0/`` on the tile views of release 1.1, which are
 release 1.0's.
@@ -187,15 +237,20 @@ release 1.0's.
        input to scan output (see Scan connection).
    * - ``tct_tile.spares.txt``
      - ``tct_cluster.spares.txt``
-     - Spare cells of the level, listed from its final DEF, release 1.2
-       only. The first line gives the design and the number of spares,
+     - Spare cells of the level, listed from its final DEF, from release
+       1.2 on. The first line gives the design and the number of spares,
        islands and tie cells, and the second names the columns. Each
        following line gives one spare: instance, master, drive, threshold
        voltage, x and y in µm, orientation and island. The position is the
        DEF's placement point, the lower-left corner of the placed cell.
        Spares are listed by island. The cluster's list holds the top's own
        spares, and each tile's spares are in the tile's list. Spare flops
-       are on no scan chain.
+       are on no scan chain. In release 1.3 the cluster's list has three
+       more columns, state, net and loads, and its first line also gives
+       the number taken. State is free or taken. For a taken spare, net is
+       the net that it drives and loads lists that net's other pins
+       (instance/pin, or port:name), separated by commas. A free spare has
+       a dash in both. The tile's list is release 1.2's.
    * - ``MANIFEST.json``
      - ``MANIFEST.json``
      - Size and SHA-256 of every file, the commit, whether the work tree was
@@ -236,7 +291,11 @@ Each view is read back as follows.
      - Checked as they are written. The DEF must hold spare cells
        (``spare_<island>_<n>``, ties ``spare_tie_<island>_<n>``).
        Every spare must be a placed cell of the kit, with each input on a
-       ``TIELO`` tie of the spares and each output open.
+       ``TIELO`` tie of the spares and each output open. In release 1.3 a
+       spare that the change took must have no open input and must drive a
+       net with a load, and the top's list is compared with its layout and
+       the change's list of taken spares, so that a taken spare listed as
+       free is refused.
    * - Manifest
      - Every expected file must be present and not empty.
 
@@ -248,7 +307,14 @@ lister on the small layouts in ``tests/cases/spares``. The good one must give
 the committed list, one without spare cells must be refused, and in one with
 seven faulty spares and ties each fault must be named. Last, the tile's
 abstract check must refuse an abstract with one pin shape moved, and one with
-two pins swapped, which only the byte comparison finds.
+two pins swapped, which only the byte comparison finds. In release 1.3 the
+self-test also runs the top's lister on the small layouts in
+``tests/cases/eco3_handoff``. A taken list without one taken spare, one with
+a free spare, one with a name that is no spare, and a layout with a taken
+spare's input open and another's output open must each be refused with the
+fault named. The top's list with a taken spare listed as free, and a copy of
+the tile's views with one coordinate changed in its spare list, must be
+refused too.
 
 In the release run R2, ``make handoff`` wrote and read back every view of
 both levels in 353 s. The tile's views linked at the eight instances of the
@@ -614,35 +680,61 @@ APB, with no test port beyond ``mbist_mode``. The MBIST and MBIST_FAIL
 registers are given in the port and register reference.
 
 1. Drain every tile that has run a STEP since its last DRAIN, and wait for
-   the beat with ``res_last`` of each. Send no STEP or DRAIN until step 6.
-   In release 1.1 other lines may go on, since the operand port refuses
+   the beat with ``res_last`` of each. Send no STEP or DRAIN until step 7.
+   From release 1.1 other lines may go on, since the operand port refuses
    them during the test. In release 1.0 stop the operand stream and wait
    until STATUS (0x008) reads 0x00000100 (no tile busy, router idle).
 2. Set ``mbist_mode`` to 1.
-3. Write 1 to MBIST[0] (address 0x010), and read MBIST until running
-   (bit 0) is 1, writing the start again while it is not. A start that
-   reaches the controller before ``mbist_mode`` is ignored.
-4. Read MBIST until done (bit 1) is 1. Running (bit 0) reads 1 until then.
-5. Read any_fail (bit 2), and the fail bits in MBIST_FAIL0 to MBIST_FAIL2
+3. Wait at least 4 cycles of ``clk`` after the rise reaches the cluster's pin,
+   for the synchronizer in front of the controller (the port and register
+   reference gives its cycles).
+4. Write 1 to MBIST[0] (address 0x010), and read MBIST. Running (bit 0) at 1
+   shows that the run has begun. Running and done (bit 1) both at 0 show a
+   start that reached the controller before ``mbist_mode`` did, and the start
+   is written again. In releases 1.0 to 1.2 such a start leaves done as the
+   previous run left it, so there the start is written again until running
+   reads 1.
+5. Read MBIST until done is 1. Running reads 1 until then.
+6. Read any_fail (bit 2), and the fail bits in MBIST_FAIL0 to MBIST_FAIL2
    (0x014 to 0x01C).
-6. Set ``mbist_mode`` back to 0.
+7. Set ``mbist_mode`` back to 0.
+
+If ``mbist_mode`` is lowered after a start write and before done reads 1,
+the run stops with done at 0 and the fail bits are not defined. In release
+1.3 the host then keeps it low for at least 530 cycles of ``clk`` (530 ns at
+1.0 GHz), raises it again as in steps 2 and 3, and writes the next start.
+The tiles' BIST engines finish the element that they were running within
+that time, and a start before it could count their last done pulse or fail
+flags as its own. While the pin stays low they start no other element, and
+a pin raised sooner could let every tile start the element that the
+controller issued last, which no run tracks. The specification's section
+Release 1.3 derives the wait, with 10 cycles of margin that do not count the
+APB write's own latency.
 
 The march is {w0}, up {r0, w1}, up {r1, w0}, down {r0, w1}, down {r1, w0},
 {r0}, 2,560 cycles of memory operations at 1.0 GHz. From the APB write that
 starts it to the first status read that shows done, the cluster testbench's
 mbist run takes 2,729 ``clk`` cycles in release 1.1 (runs K18 and R3) and
 2,728 in release 1.0 (``cluster-full6``), against the specification's limit
-of 12,000. The MBIST mode is timed at speed, and
+of 12,000. Release 1.3 changes no cycle of a run that starts with the
+controller already seeing ``mbist_mode``. The MBIST mode is timed at speed, and
 flat timing meets it in both corners (``make flat-timing``, C22 with T6).
 
 The following rules apply to ``mbist_mode``.
 
-* It changes only while the cluster is idle.
-* No operand line may be sent while it is 1, because the collars then
+* It rises only after step 1, and no STEP or DRAIN is sent until it has
+  fallen. In release 1.0 it changes only while the cluster is idle, and no
+  operand line may be sent while it is 1, because the collars then
   disconnect the banks from the load unit and the array.
-* A start written while it is 0, or while a run is in progress, is ignored.
+* A start written while a run is in progress is ignored. A start written
+  while the controller sees ``mbist_mode`` at 0 does not run. In release 1.3
+  it clears done, and in releases 1.0 to 1.2 it leaves done as it was.
 * If it falls during a run, the run stops, running is cleared and done is
   not set.
+* In release 1.3, once raised, it stays high for at least 4 cycles of
+  ``clk``, so that the synchronizer always sees the rise that the collars
+  see. Once lowered after a start write and before done reads 1, it stays
+  low for at least 530 cycles of ``clk``.
 
 A fail bit is sticky for one run and is cleared by the first element of the
 next run, or by ``rst_n``. ``presetn`` alone does not stop a run. After a run
@@ -924,7 +1016,16 @@ Spare cells
   for a spare at 30 µm from an LVT driver, 110 ps from a register), or one
   that needs more spares than stand within reach, needs a base-layer change.
   The four-spare islands hold no flop, XOR, AND-OR or OR-AND: those stand
-  within 60 µm of every cell.
+  within 60 µm of every cell. Release 1.3 takes six of the top's spares and
+  keeps that reach.
+
+MBIST mode at the tiles
+  The tiles read ``mbist_mode`` without a synchronizer, so their collars
+  switch at once. A tile's BIST engine may or may not start an element whose
+  start falls on the first edge after the pin falls. The wait after lowering
+  the pin during a run (see BIST connection) covers either outcome. The
+  pin's minimum high and low times are rules for the host. No testbench case
+  yet drives a shorter pulse, and no assertion checks the two times.
 
 Surviving mutants
   One mutant of the tile and one of the cluster survive the testbenches. The

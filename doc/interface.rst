@@ -220,10 +220,38 @@ operand and result banks as the march left them, which is every word 0 after a
 complete March C- without faults. Exponents and the stored ``e_out`` keep their
 values.
 
-The MBIST controller reads ``mbist_mode`` as well, and ignores a start while it
-sees 0. A start written before ``mbist_mode`` has reached it leaves done and the
-fail bits of the previous run, so the host reads MBIST after its start write
-and writes start again until running reads 1.
+In release 1.3 (ID version 0x03) the MBIST controller reads testing too, so
+it acts on an edge of ``mbist_mode`` in the same cycle as the router. A start
+in cycle R or later runs. A start while testing is 0, one in cycle R − 1
+among them, does not run and clears done, so MBIST then reads running 0 and
+done 0. The host therefore reads MBIST after its start write, and writes
+start again while both read 0. If ``mbist_mode`` falls during a run, running
+reads 0 from cycle F + 1 and done is not set, while the tiles' BIST engines
+finish their current element on their own.
+
+The collars follow the pin itself, so ``mbist_mode`` has a minimum high time
+and a minimum low time, which the specification derives in its section
+Release 1.3. A fall stops a run if a run is in progress at the fall or
+begins from a start in cycles X to F − 1, X being the cycle of the fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Minimum time
+   * - High
+     - 4 cycles of ``clk``, so that testing always follows the pulse
+   * - Low, after a fall that stops a run
+     - 530 cycles of ``clk`` (530 ns at 1.0 GHz), until the tiles' engines
+       have finished
+
+The next start after such a fall is written once the pin has risen again
+and 4 more cycles have passed, as after any rise.
+
+In releases 1.1 and 1.2 (ID version 0x02) the controller reads ``mbist_mode``
+without a synchronizer, and a start that it ignores leaves done and the fail
+bits of the previous run. There the host writes start again until running
+reads 1.
 
 Release 1.0 (ID version 0x01) does not refuse lines, and there the host must
 send none while ``mbist_mode`` is 1.
@@ -402,7 +430,7 @@ only, so ``presetn`` leaves CONTROL and ERROR unchanged.
    * - 0x000
      - ID
      - RO
-     - 0x7C7A0284 at ``COLS`` = 4
+     - 0x7C7A0384 at ``COLS`` = 4
    * - 0x004
      - CONTROL
      - RW
@@ -452,9 +480,11 @@ only, so ``presetn`` leaves CONTROL and ERROR unchanged.
    * - [15:8]
      - version
      - RO
-     - 0x02
-     - Design version. 0x02 refuses operand lines during memory test, 0x01
-       (release 1.0) does not
+     - 0x03
+     - Design version. 0x03 (release 1.3) runs the MBIST controller on the
+       synchronized ``mbist_mode`` and clears done by every start with no
+       run in progress. 0x02 (releases 1.1 and 1.2) refuses operand lines
+       during memory test, as 0x03 does, and 0x01 (release 1.0) does not
    * - [7:4]
      - tiles
      - RO
@@ -540,13 +570,16 @@ only, so ``presetn`` leaves CONTROL and ERROR unchanged.
      - start / running
      - W / RO
      - 0
-     - Writing 1 starts a run, ignored while a run is in progress or with
-       ``mbist_mode`` = 0. Reads 1 while a run is in progress.
+     - Writing 1 starts a run if none is in progress and the controller
+       sees ``mbist_mode`` at 1 (testing, see Memory test). Reads 1 while a
+       run is in progress.
    * - [1]
      - done
      - RO
      - 0
-     - Set at the end of a run, cleared by the next start
+     - Set at the end of a complete run. Cleared by every start written
+       while no run is in progress, whether it runs or not. In releases 1.0
+       to 1.2 only a start that runs clears it
    * - [2]
      - any_fail
      - RO
@@ -681,10 +714,42 @@ resource, or says that their order is free.
    * - MBIST start in the cycle in which a run ends
      - The order is free. The start is ignored or begins a new run. Done and the fail
        bits always describe one complete run.
-   * - MBIST start with ``mbist_mode`` = 0
-     - Ignored.
+   * - MBIST start while the controller sees ``mbist_mode`` at 0
+     - No run begins. Running stays 0, done is cleared and the fail bits
+       keep their values. Releases 1.0 to 1.2 ignore the start and keep
+       done.
+   * - MBIST start and the rise of testing
+     - A start in cycle R − 1 or earlier does not run and clears done. A
+       start in cycle R or later runs.
+   * - ``mbist_mode`` rises
+     - The collars take the BIST side at once. The router and the
+       controller see the rise in cycle R, so the first element of a run
+       reaches the tiles after their collars have switched.
    * - ``mbist_mode`` falls during a run
-     - The run stops. Running is cleared and done is not set.
+     - The collars take the functional side at once, and each tile's BIST
+       engine finishes its current element without reaching the macros. The
+       controller stops the run at the end of cycle F, so running reads 0
+       from cycle F + 1, and done is not set. An element that the controller
+       issues up to cycle F − 1 reaches the tiles while the pin is low, and
+       no tile starts it. The fail bits are not defined until the first
+       element of the next run clears them. The pin stays low for its
+       minimum low time, and the next start follows as the memory test
+       section says. In releases 1.0 to 1.2 the controller stops in the
+       cycle in which it sees the pin at 0.
+   * - MBIST start with no run in progress after ``mbist_mode`` falls, up to
+       cycle F − 1
+     - A run begins, clears done and stops at the end of cycle F. No tile
+       runs an element, since the pin keeps its minimum low time and the
+       tiles see it at 0.
+   * - ``mbist_mode`` raised again within its minimum low time after a fall
+       that stops a run
+     - Not allowed. Every tile can start an element that the controller no
+       longer tracks, and a run started before it ends counts its done as
+       the end of its own first element and ends with fail bits set.
+   * - ``mbist_mode`` high for less than its minimum high time
+     - Not allowed. Testing can miss the pulse, so the router refuses no
+       line while the collars switch, and a LOAD line on its way to the
+       banks can be dropped.
    * - APB access while ``rst_n`` is asserted
      - Ends with ``apb_pslverr`` = 1, read data 0 and no effect.
    * - APB access in progress when ``rst_n`` is asserted

@@ -739,6 +739,8 @@ edges after the start write takes effect. Between elements the controller
 adds 4 to 5 cycles from the last tile's ``bist_done`` to the next
 ``bist_valid``. The done and fail flags return through a register near each
 tile, and the controller gathers the 80 fail flags for the registers.
+From release 1.3 the controller reads the router's synchronized copy of
+``mbist_mode`` (see Release 1.3).
 
 Resets
 ======
@@ -1011,6 +1013,43 @@ where its setup slack before the change is under 100 ps, its driver is more
 than 15 µm from the reading cell, or the new netlist gives it more than four
 loads. Gates of the old cones that then drive nothing are removed.
 
+The change's own targets are set on the figures of the frozen check, from the
+cone size C = 642:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells added
+     - at most 835
+     - The cones, with taps and repair buffers within 30% of C (1.3 C).
+   * - cells removed
+     - at most 642
+     - The old cones compute the same registers and are no larger than the
+       new ones (C).
+   * - cells moved, cells resized
+     - 0
+     - Every start cell is locked in placement and held from repair.
+   * - nets rerouted
+     - at most 1,926
+     - One new net for each added cell (1.3 C), one removed net for each
+       removed cell (C), and the old nets that gain or lose a pin or must
+       make room for a new cell's pins (0.7 C), 3 C in all.
+
+Release 1.2
+===========
+
+Release 1.2 adds spare cells to both levels, so that a later fix of a few
+gates can be made in the metal layers alone, and puts release 1.1's three
+new registers on a scan chain of the top. It is one base-layer change on the
+routed layouts of the releases before, release 1.0's tile and release 1.1's
+top, and keeps release 1.1's function, so ID version still reads 0x02. The
+spare kit, the islands and the stages are given in the floorplan, section
+Spare cells, and the testbench cases of the memory test that release 1.1 left
+open are a patch of their own (``eco/bench2.patch``).
+
 The change's own targets are set on the figures of the frozen check, from
 the island plan (tile 361 spares and 45 ties, top 616 spares and 100 ties,
 run S14) and the scan change:
@@ -1044,3 +1083,435 @@ run S14) and the scan change:
        in the top the 100 tie nets and at most 20 nets of the scan change
        (the scan flops' data, clock, output and scan enable nets, the chain
        nets and the repair buffers' nets, 14 in run S14).
+
+Release 1.3
+===========
+
+Release 1.3 puts the MBIST controller on the router's synchronized copy of
+``mbist_mode``, so that the controller and the router act on an edge of the
+pin in the same cycle. A start written while no run is in progress clears
+done whether or not it runs, so a refused start no longer leaves the done of
+an earlier run to be read as a pass (DR-22). ID version reads 0x03. The tile
+is release 1.2's, and the top is changed in its metal layers on release 1.2's
+spare cells. The RTL change is a patch (``eco/rtl3.patch``) that the build
+applies to copies after ``eco/rtl.patch``.
+
+Memory test controller
+----------------------
+
+The router exports its synchronized copy, ``testing``, as ``mbist_synced``,
+and the top feeds it to the controller's mode input. No second synchronizer
+is added. The tiles keep the pin itself, which drives the select of every
+SRAM collar and the start gate of each tile's BIST engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Release 1.2
+     - Release 1.3
+   * - Start with no run in progress and the mode at 1
+     - The run begins and done is cleared.
+     - The run begins and done is cleared.
+   * - Start with no run in progress and the mode at 0
+     - Ignored. Done keeps its value.
+     - No run begins, running stays 0 and done is cleared.
+   * - Start during a run
+     - Ignored.
+     - Ignored.
+   * - The mode falls during a run
+     - The run stops. Running is cleared and done is not set.
+     - The run stops. Running is cleared and done is not set.
+
+The controller's mode is the pin in release 1.2 and ``testing`` in release
+1.3. In both releases the fail bits follow the tiles' fail returns in every
+cycle, and a refused start leaves them as they were.
+
+Edges of mbist_mode
+-------------------
+
+An edge of the pin reaches the tiles' collars at once, and the controller
+through the synchronizer. The synchronizer's first stage samples the pin at
+the first rising edge of ``clk`` after the pin's edge, or at the next one
+when the pin's edge falls in the flop's setup and hold window, which
+resolves either way, and ``testing`` follows one edge later. An edge of the
+pin in cycle X (each cycle ending with its rising edge of ``clk``) therefore
+reaches ``testing`` in cycle X + 2 or X + 3. Let ``testing`` rise in cycle R
+and fall in cycle F, as in the interface's memory test section. Edges after
+a fall are counted from the edge that ends cycle X, which is the first.
+
+The router's ready register loads 0 while ``testing`` is 1, so ``op_ready`` is
+0 from cycle R + 1 to cycle F. The controller samples the same
+``testing`` at the same edges. Running rises at the end of the first cycle
+with a start and ``testing`` at 1, and a run stops at the end of cycle F, so
+running reads 0 from cycle F + 1, the first cycle in which ``op_ready`` can
+be 1 again. The register block's start pulse lasts one cycle, called cycle S
+in the table.
+
+Because the collars follow the pin and the router and the controller follow
+``testing``, the pin has a minimum high time and a minimum low time. A fall
+stops a run if a run is in progress at the fall or begins from a start in
+cycles X to F − 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Level
+     - Minimum time
+     - Reason
+   * - High
+     - 4 cycles of ``clk``
+     - A high pulse shorter than two cycles can escape the synchronizer,
+       which samples once a cycle. The collars then switch and can drop a line
+       on its way to the banks while the router goes on taking lines. Two
+       cycles are always seen, and the rule takes the 4 cycles that the host
+       already waits after a rise before its start.
+   * - Low, after a fall that stops a run
+     - 530 cycles of ``clk``
+     - A pin raised again sooner can let every tile start the element that
+       the controller issued last, with no run to track it. The time is the
+       restart wait derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - Event
+     - Tiles
+     - Router and controller
+     - Outcome
+   * - ``mbist_mode`` rises in cycle X, at any phase of ``clk``
+     - The collars take the BIST side in cycle X. No engine starts, since
+       only the controller sends ``bist_valid``.
+     - ``testing`` rises in cycle R, and ``op_ready`` is 0 from cycle R + 1.
+     - A run started in cycle R sends its first ``bist_valid`` to the tile
+       pins in cycle R + 3, after the collars have switched.
+   * - Start in cycle R − 1 or earlier
+     -
+     - The controller sees ``testing`` at 0. No run begins, running stays 0
+       and done is cleared.
+     - MBIST reads running 0 and done 0, and the host writes start again.
+   * - Start in cycle R or later
+     -
+     - The run begins. Running is 1 from cycle S + 1 and done is cleared.
+     - The run goes on as in release 1.2.
+   * - ``mbist_mode`` falls in cycle X with no run in progress
+     - The collars take the functional side in cycle X.
+     - ``testing`` falls in cycle F, and the router goes on from cycle
+       F + 1. A start from cycle F on does not run and clears done.
+     - A line held by the router reaches its tiles after their collars have
+       switched.
+   * - ``mbist_mode`` falls in cycle X during a run
+     - The collars take the functional side in cycle X. Each engine finishes
+       its current element on its own, with no operation reaching a macro,
+       and pulses ``bist_done`` as usual. An element that a tile would start
+       at the first edge after the fall may or may not start there, because
+       the engine's start gate reads the pin without a synchronizer.
+     - The controller runs until the end of cycle F and can issue one more
+       element up to the end of cycle F − 1. Its ``bist_valid`` reaches the
+       engines' start gates by the 6th edge after the fall, where the pin,
+       held low for its minimum low time, keeps every tile from starting
+       it. Running reads 0 from cycle F + 1 and done is not set.
+     - Done reads 0 and the fail bits are not defined. The pin stays low
+       for its minimum low time, and the next start follows as given below.
+   * - Start from cycle X to cycle F − 1 after a fall, with no run in
+       progress
+     - The pin is low when the run's first ``bist_valid`` arrives, as long
+       as it keeps its minimum low time, so no element starts.
+     - The run begins, done is cleared, and the run stops at the end of
+       cycle F.
+     - Done reads 0 and the fail bits are unchanged.
+   * - ``mbist_mode`` raised again within its minimum low time after a fall
+       that stops a run
+     - An element whose ``bist_valid`` reaches the tiles after the pin is
+       high again is started by every engine, and its writes reach the
+       macros through the collars.
+     - The controller is not running and does not track the element.
+     - Not allowed. A run started before the element ends counts its
+       ``bist_done`` as the end of its own first element, and ends with
+       fail bits set on fault-free macros.
+   * - High pulse shorter than the minimum high time
+     - The collars switch for the pulse.
+     - The synchronizer can miss the pulse, and the router then refuses no
+       line.
+     - Not allowed. A LOAD line on its way to the banks can be dropped at
+       the collars without a refusal.
+
+A new run must not start while a tile is still finishing an element of a
+run that the fall stopped. It could count the stale ``bist_done`` as the end
+of its own first element, and the old element's last compares could set
+fail flags after the new run has cleared them. The longest element makes
+two operations at each of 256 addresses, 512 operations per macro, and a
+tile pulses ``bist_done`` N + 5 cycles after its ``bist_valid`` edge (see
+Memory BIST). The last element that the controller can issue leaves it at
+the end of cycle F − 1, and with F at X + 3 its ``bist_valid`` reaches the
+engines' start gates at the 6th edge after the fall. If a tile started it
+there, its ``bist_done`` would reach the sequencer through the controller's
+two return registers by the 525th edge after the fall, where a controller
+that is not yet running ignores it. The minimum low time keeps the tiles
+from starting that element at all, but the bound is taken from it, so that
+it holds at any phase of the fall and for any element that the tiles might
+still be running.
+
+The host therefore keeps ``mbist_mode`` low for at least 530 cycles of
+``clk`` (530 ns at 1.0 GHz) after a fall that stops a run, then raises it,
+waits 4 cycles as after any rise and writes the next start. The pin then
+rises in cycle X + 530 or later and the start is written in cycle X + 534 or
+later, so a new run begins at the 535th edge after the fall at the earliest,
+10 edges after the bound. The APB write's own latency, at least one ``pclk``
+edge and 4 ``clk`` edges, is not counted in this margin.
+
+After a run stopped by a fall, the fail bits hold the flags of the elements
+that ended before it and whatever the unfinished element's compares set once
+the macros no longer saw its operations. The first element of the next run
+clears them.
+
+Layout plan
+-----------
+
+The change is made on release 1.2's routed top (run S14, which the release
+run R4 rebuilt byte for byte) in the metal layers alone. Every cell keeps its
+place and size, and the new logic is made of the top's spare cells. The
+mapping (``flow/eco3/patch.py``, run by ``make eco3-layout``) compares
+release 1.2's netlist with a synthesis of release 1.3's RTL, made as the
+release's was. Signatures of random patterns over the register states and
+ports give the registers whose next state changes, 15 in all (done,
+running, issue, element and finished of the controller, and
+``read_data[8]``), and the nets near each that could serve. Moving the
+controller's mode accounts for all but done and ``read_data[8]``, which
+need a gate each. Patterns alone are not enough. In trial E1 the select
+term of ``read_data[8]`` was matched on signatures and was bit 9 of whatever
+register is read (DR-33). Each candidate is therefore proved by a
+SAT miter of its cone and the synthesis's cone over the register states and
+ports, and the prover's counterexample to a failing candidate is simulated
+to refute the others that it also fails. Before any edit is written, the
+next states of all 15 registers are proved equal to the synthesis's, and the
+patched netlist must match it on every register and output. The changed top
+is then proved equal to the synthesis by the equivalence check
+(``make eco3-equiv``).
+
+The mapping of trial E3 takes six spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - Spare
+     - Cell
+     - Inputs
+     - Output
+   * - ``spare_3_23``
+     - ``BUFx4`` (LVT)
+     - The synchronized net (``eco1_net_671``)
+     - ``_24517_/B``, ``_24521_/A1`` and ``_24818_/A3`` of the controller
+   * - ``spare_4_9``
+     - ``NAND2x1`` (LVT)
+     - Running's complement (``_06264_``) and start (``_15708_``)
+     - ``spare_4_2/B``
+   * - ``spare_4_2``
+     - ``NAND2x1`` (LVT)
+     - Done's old next state (``_16009_``) and ``spare_4_9``
+     - ``spare_4_0/A``
+   * - ``spare_4_0``
+     - ``INVx2`` (LVT)
+     - ``spare_4_2``
+     - Done's D pin
+   * - ``spare_3_22``
+     - ``NOR2x1`` (LVT)
+     - ``net10588`` and ``net23826``
+     - ``spare_3_26/B``
+   * - ``spare_3_26``
+     - ``OR2x2`` (LVT)
+     - ``read_data[8]``'s old next state (``net24167``) and ``spare_3_22``
+     - ``read_data[8]``'s D pin
+
+Controller's mode
+  The three gate inputs through which the sequencer's next state reads the
+  buffered pin net (``net25500``) move to the synchronized net, and the
+  buffered pin net goes on driving the tiles and the synchronizer. The
+  synchronizer's second stage is a scan flop with only an inverting output,
+  so the true copy, ``testing``, is taken at the output of the existing
+  ``INVx1`` (RVT, ``eco1_cell_670``) at the router. The router stands in the
+  H-strip, about 230 µm from the sequencer in the channel between the south
+  and middle rows, and the net reaches the controller through a chain of
+  spare buffers.
+
+Done flag
+  Done's next state is cut from its D pin and passes two spare NAND2 and a
+  spare inverter:
+
+    D_new = D_old · ¬(¬running · start) = D_old · (running + ¬start)
+
+  D_new is 0 whenever a start arrives with no run in progress, and D_old
+  otherwise. D_old already holds the reset, the set at the end of a run and
+  the clear by a start that runs. The complement of running is the
+  inverting output of running's flop, and start is an inverter's output
+  near the controller. The OA22 of the controller's island is the only one
+  within 60 µm of 877 cells around the MBIST sequencer. Trial E1 took it
+  and left those cells without an OA22 within reach (DR-35).
+
+ID version
+  Version 0x03 differs from 0x02 in bit 8 alone. A spare OR2 adds a select
+  term s to the next state of ``read_data[8]``:
+
+    D_new = D_old + s, with s = ¬(``net10588`` + ``net23826``)
+
+  s must be 1 wherever the new next state is 1 and the old one is 0, in the
+  access cycle of a read of ID, and 0 wherever the new next state is 0,
+  which includes the register block's reset and every cycle outside an
+  access. No single net near the register block proves to be s, so s is the
+  NOR2 of two existing nets. In trial E3 the prover refuted two candidates
+  before the third proved equal.
+
+The gate that joins a register's old next state is chosen by the delay that
+it adds to that state's path: an AND2 or OR2 first, then a NAND2 or NOR2
+with a spare inverter behind it, then an OA22 or AO22, whose first pair
+loads the old state twice. In trial E2 an AO22 cost ``read_data[8]`` 9 ps
+more than the OR2 of trial E3. Every gate is a free spare within 40 µm of its
+register, the one nearest the pins that it joins. Its inputs are cut off
+their tie nets and wired to their new nets, and its output to its loads, as
+the integration notes' metal-only procedure says.
+
+The change keeps release 1.2's reach. The mapping passes over every spare
+whose taking would leave a placed cell without a free spare within 30 µm, or
+without a free spare of each kind of the base kit within 60 µm, measured
+between cell centres as the reach check does. With the six spares of trial
+E3 out, the farthest cell stands at these distances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Free spare
+     - Farthest cell
+     - Limit
+   * - Any kind
+     - 26.73 µm
+     - 30 µm
+   * - ``INVx2``
+     - 36.29 µm
+     - 60 µm
+   * - ``BUFx2``
+     - 30.46 µm
+     - 60 µm
+   * - ``NAND2x1``
+     - 36.56 µm
+     - 60 µm
+   * - ``NOR2x1``
+     - 31.40 µm
+     - 60 µm
+   * - ``AO22x1``
+     - 54.08 µm
+     - 60 µm
+   * - ``OA22x2``
+     - 52.97 µm
+     - 60 µm
+   * - ``XOR2x1``
+     - 55.94 µm
+     - 60 µm
+   * - ``SDFHx1``
+     - 54.32 µm
+     - 60 µm
+
+The chain is the one with the fewest spare buffers in which the source's own
+cell drives at most 30 µm of new wire (the island distance), a spare
+``BUFx2`` at most a segment of 65 µm, and a spare ``BUFx4`` at most a span of
+240 µm, meant for a way on which no spare stands, such as across a row of
+tiles. Among chains of equal count the one with the shortest longest wire is
+taken.
+
+A spare ``BUFx2`` (LVT, an output resistance R_b of about 2.5 kΩ and about
+20 ps of its own delay t_b) that drives a segment of length L of the
+platform's signal wire takes, by the floorplan's Elmore estimate (section
+Island distance), with L in µm,
+
+  t = R_b · c · L + r · c · L² / 2 + t_b = 0.433 L + 0.00279 L² + 20 ps
+
+Held to the 61 ps that the floorplan allows a detour from an LVT driver at
+30 µm, this gives L ≤ 66 µm, and the segment is 65 µm (60 ps).
+
+The way from the router to the controller crosses the middle row of tiles.
+In release 1.2's layout no spare stands between the south and north edges of
+the middle row except in the east margin, and the nearest spare buffers on
+either side of the row are about 171 µm apart, so segments of 65 µm cannot
+follow that way. In trial E3 the chain is one spare ``BUFx4``
+(``spare_3_23``). It stands 27.5 µm from the inverter and drives 222.4 µm to
+the centre of the three pins, measured along x and y. The router is given no
+layer for the span and takes the column channel between tiles 4 and 5, where
+no spare stands, on M5. In trial E1 it put 182 µm of the net on M5, 34 µm on
+M4 and only 3.6 µm on M7 (DR-36), and in trial E3 183 µm of the net's
+224 µm are on M5. The span is therefore derived on M5 (r = 19.3 Ω/µm,
+c = 0.172 fF/µm), with the ``BUFx4`` (LVT) taken as about 1.25 kΩ, half a
+``BUFx2``'s, and about 20 ps of its own delay. At L = 222 µm the wire holds
+38.2 fF and 4.29 kΩ:
+
+  t = R_b · c · L + r · c · L² / 2 + t_b = 48 + 82 + 20 ≈ 150 ps
+
+On M4 (20.3 Ω/µm, 0.189 fF/µm) the same length takes about 167 ps, as does a
+full span of 240 µm on M5. The first 27.5 µm are driven by the existing
+``INVx1`` (RVT, about 5.5 kΩ), which a metal-only change cannot resize. With
+the platform's signal wire that wire takes about 27 ps
+(5.5 kΩ · 0.173 fF/µm · 27.5 µm, and a small term of the wire's own). The
+chain's delay counts against the one cycle from the synchronizer's second
+stage to the controller's registers, of which it leaves the rest of the
+1.0 ns. A span lies outside the segment rule, so its slew at the pins is
+judged by the sign-off electrical check against the 0.32 ns limit, and the
+path's slack by the change's timing at sign-off. In release 1.2 a 180 µm net
+on M6 behind a tap buffer broke that slew limit (runs S10 and S13).
+
+Only the masks of M1 to M7 and of the vias V1 to V6 between them may change.
+M8, M9, V7, V8 and every layer below M1, V0 among them, stay as in release
+1.2. The frozen check compares the changed top with release 1.2's routed top
+for its ports, placement, base layers, pins and their order, outline and
+clock tree, and for the wires and vias from V7 up.
+
+The nets that the change routes again follow from the spares taken. A held
+net whose wires lie over a taken spare's pins is released and routed again
+too. Trial E3 routed 19 nets, 2 of them released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Nets
+     - Count
+     - Which
+   * - New
+     - 6
+     - The output net of each taken spare.
+   * - Existing, with pins added or removed
+     - 8
+     - The synchronized net (``eco1_net_671``), the buffered pin net
+       (``net25500``), running's complement (``_06264_``), start
+       (``_15708_``), done's old next state (``_16009_``), the two nets of
+       the select term (``net10588``, ``net23826``) and ``read_data[8]``'s
+       old next state (``net24167``).
+   * - Ties
+     - 3
+     - The tie nets that lose the taken spares' inputs.
+   * - Released
+     - at most 16
+     - One held net over each signal pin of the six spares (2 of the
+       ``BUFx4``, 3 of each NAND2, NOR2 and OR2, 2 of the ``INVx2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells added
+     - 0
+     - The change takes spares that are already placed.
+   * - cells removed
+     - 0
+     - Every cell of the start keeps a load. The buffered pin net still
+       drives the tiles and the synchronizer, and each old next-state net
+       drives its new gate.
+   * - cells moved, cells resized
+     - 0
+     - Every cell is locked in placement and held from repair.
+   * - nets rerouted
+     - at most 33
+     - The 17 nets of the plan and at most 16 released held nets, as in
+       the table above.
