@@ -56,6 +56,25 @@ cluster_eco2,step_cycles_at_four_columns,8217
 cluster_eco2,synth_cells,15142
 cluster_eco2,timed_endpoints,45364
 cluster_eco2,wire_length_um,1.40585e+06
+cluster_eco3,bench_array_columns,4
+cluster_eco3,bench_mbist_cycles,2729
+cluster_eco3,bench_steady_end_ns,43371
+cluster_eco3,bench_steady_start_ns,18720
+cluster_eco3,bench_step_cycles,8217
+cluster_eco3,cell_area_um2,5027.97
+cluster_eco3,core_area_um2,299077
+cluster_eco3,die_area_um2,303823
+cluster_eco3,excepted_endpoints,344
+cluster_eco3,exceptions,11
+cluster_eco3,hold_slack_ns,0.007176
+cluster_eco3,max_delays_ns,1
+cluster_eco3,period_ns,1
+cluster_eco3,power_mw,739.75
+cluster_eco3,setup_slack_ns,0.011248
+cluster_eco3,step_cycles_at_four_columns,8217
+cluster_eco3,synth_cells,15126
+cluster_eco3,timed_endpoints,45366
+cluster_eco3,wire_length_um,1.40611e+06
 tile,bench_steady_end_ns,41370
 tile,bench_steady_start_ns,16719
 tile,bench_step_cycles,8217
