@@ -232,7 +232,7 @@ SIGNOFF_ECO3_CHECKS := $(call signoff_lane,eco3-equiv eco3-equiv-selftest eco3-d
 SIGNOFF_BOTH_CHECKS := $(call signoff_lane,eco3-flat-timing eco3-flat-timing-selftest eco3-capture-hold \
   eco3-capture-hold-selftest) $(call signoff_lane,eco3-ir-sum eco3-ir-sum-selftest) \
   $(call signoff_lane,eco3-clock-figures eco3-clock-figures-selftest) \
-  $(call signoff_lane,handoff-1.2-tile handoff handoff-selftest)
+  $(call signoff_lane,handoff-1.2-tile handoff handoff-selftest) $(call signoff_lane,eco3-drc-windows eco3-drc-windows-selftest)
 
 .PHONY: tile-signoff cluster-signoff eco1-signoff tile-eco2-signoff eco2-signoff eco3-signoff
 

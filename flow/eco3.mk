@@ -75,6 +75,26 @@ $(ECO3)/final/tct_cluster.gds: $(ECO3)/final/tct_cluster.def $(TILE_ECO2)/final/
 	  -rd lefs="$(CLUSTER_LEFS)" -rd cells="$(TILE_CELL_GDS)" -rd tile_gds=$(TILE_ECO2)/final/tct_tile.gds \
 	  -rd top=tct_cluster -rd out=$@ -r flow/cluster/gds.py
 
+# The squares of the DRC grid that the change's wires and taken spares stand in, against the windows that the
+# sign-off run's DRC drew (read from its run folder by flow/check/drc_windows.py, about ten minutes), and the same
+# count on a net list with a net that the layout lacks, which must fail
+.PHONY: eco3-drc-windows eco3-drc-windows-selftest
+ECO3_DRC := build/checks_eco3/drc
+
+$(ECO3_DRC)/windows.txt: $(SIGNOFF_OUT)/cluster_eco3/report.json $(ECO3)/final/tct_cluster.gds flow/check/drc_windows.py
+	@mkdir -p $(ECO3_DRC)
+	$(PYTHON_EXE) flow/check/drc_windows.py --gds $(ECO3)/final/tct_cluster.gds $(SIGNOFF_OUT)/cluster_eco3 > $@.tmp \
+	  && mv $@.tmp $@
+
+eco3-drc-windows: $(ECO3_DRC)/windows.txt
+	python3 flow/eco3/wire_windows.py $< $(ECO3)/final/tct_cluster.def $(ECO3)/eco3.routed_nets_final $(ECO3)/eco3.taken
+
+eco3-drc-windows-selftest: $(ECO3_DRC)/windows.txt
+	@{ cat $(ECO3)/eco3.routed_nets_final; echo eco3_no_such_net; } > $(ECO3_DRC)/unknown_net.txt
+	@if python3 flow/eco3/wire_windows.py $< $(ECO3)/final/tct_cluster.def $(ECO3_DRC)/unknown_net.txt $(ECO3)/eco3.taken \
+	  > $(ECO3_DRC)/unknown_net.log 2>&1; then echo "unknown net: counted"; exit 1; fi
+	@sed 's/^/unknown net: /' $(ECO3_DRC)/unknown_net.log
+
 # the sign-off configuration's [frozen] except list, from the change's edits
 .PHONY: eco3-frozen-list
 eco3-frozen-list: $(ECO3)/eco3.odb
