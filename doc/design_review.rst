@@ -15,8 +15,8 @@ recorded layouts. DR-33 to DR-37 come from a review of release 1.3's plan
 against its RTL and its trial layout E1. Runs named here are runs of the
 cluster testbench unless they are marked as tile runs. Every named testbench
 run of releases 1.0 to 1.2 passes at the latest functional sign-off of its
-level. The checks of release 1.3 named in DR-22 and DR-33 to DR-37 have no
-recorded result here yet. A check marked planned does not exist yet.
+level. The checks of release 1.3 named in DR-22 and DR-33 to DR-37 pass in
+the release run R5. A check marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -397,11 +397,13 @@ recorded result here yet. A check marked planned does not exist yet.
        and the host's wait of 530 cycles covers it by 10 edges without the
        APB write's latency. The two table rows that assumed the pin stays
        low are corrected.
-     - fixed (document), test open
-     - none yet. No bench case drops ``mbist_mode`` for a short pulse or
-       checks its minimum low or high time. Release 1.3's bench case of a
-       fall mid-element (run mbist_fault) waits 520 cycles before the rise,
-       10 fewer than the minimum low time.
+     - fixed (document), outcome untested
+     - The bench checks its own ``mbist_mode`` stimulus against both
+       minimum times, and its restart after a fall mid-element (run
+       mbist_fault) waits the 530 cycles; the check fails on two faulty
+       bench copies (a restart after 529 cycles, a high pulse of 3 cycles)
+       in ``make eco3-bench-selftest``. No case drives a shorter pulse to
+       show the design's outcome, which the specification does not allow.
    * - DR-35
      - Release 1.3's done gate took the OA22 of the controller's island,
        the only one within 60 µm of 877 cells around the MBIST sequencer,

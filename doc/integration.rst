@@ -147,8 +147,12 @@ changes for the chip team:
   writes and keeps in ``build/handoff_1.2/``. The top's spare list marks the
   six spares taken.
 
-The top's figures elsewhere in these notes are those of the releases before.
-No sign-off figure of release 1.3 is given here yet.
+The release run R5 signs off release 1.3's top with setup +11.2 ps at SS and
+hold +7.2 ps at FF (flat timing +10.9 ps and +7.0 ps), 739.8 mW at the
+workload and 1.71% of static drop, as ``runs/release_1_3.rst`` records. The
+other figures of the top in these notes are those of the releases before.
+The tile's GDS is the same file within one build; a GDS streamed again
+differs only in the write time in its header.
 
 Hand-off views
 ==============

@@ -111,3 +111,18 @@ The new checks end well inside the mutant lane, so they add nothing to CI's
 time; the longer mutant lane came from the release run beside it, and CI
 stays over the aim of 20 minutes for the reason above. No idle clone of
 release 1.2 was timed.
+
+Release 1.3 adds the function check of its patched sources (``eco3-function``)
+and the self-test of its bench (``eco3-bench-selftest``: seven faulty copies
+of the patched RTL and two of the bench) to the same lane. A clean clone at
+commit e5c76a9 ran ``.ci/run`` with an empty environment and home in 22 min
+47 s beside the release run R5 (layouts, then the tile's whole sign-off at
+four cores): all 19 targets pass. The release lane took 697 s
+(``eco1-function`` 49 s, ``eco1-bench-selftest`` 23 s, ``eco2-function``
+61 s, ``eco2-bench-selftest`` 235 s, ``eco3-function`` 64 s,
+``eco3-bench-selftest`` 265 s), and ``cluster-mutants`` 1,367 s, the whole
+run as long as that lane. The new checks end well inside the mutant lane, so
+CI did not grow, and it stays over the aim of 20 minutes for the reason
+above. The clone was taken before the bench's two stimulus cases and the
+530-cycle wait were committed (6b19239); those were timed in the work tree
+only (``eco3-bench-selftest`` about 270 s with the two cases).

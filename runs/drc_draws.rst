@@ -196,3 +196,29 @@ and 2 fall between squares, as in release 1.1. The tile's islands 8, 10, 22,
 23, 25 and 26 and 37 of the top's 90 islands stand in no placed window. Of
 release 1.2's windows, 152 of the tile's 256 and at least 2,505 of the top's
 3,132 were not checked by any draw. No further draw of the top was run.
+
+Release 1.3
+-----------
+
+Release 1.3's whole sign-off run of the top (E4, layout E3) draws the default
+windows, in the same 582 placed squares as release 1.2's default draw
+(``flow/check/drc_windows.py`` on both run folders gave the same lists). The
+DRC check passed with no judged marker. ``make eco3-drc-windows``
+(``flow/eco3/wire_windows.py``) counts the squares that the change's 19
+routed nets and its six taken spares stand in, and which of them the draw
+took:
+
+.. code-block:: text
+
+   cluster_eco3: 582 placed windows take 15 of the change's 33 squares
+   together: 15 of 33 squares of the change in a drawn window
+   net eco3_net_0: 9 of 24 squares drawn
+   net net25500: 5 of 9 squares drawn
+   squares of the change in no window: 27,19 29,19 30,19 32,19 34,21 34,22 34,24 34,25 34,26 34,27 34,28 34,29 34,30 34,32 34,33 34,34 34,35 34,38
+
+Every other net of the change lies wholly in drawn squares, apart from one
+square each of three tie nets and of running's complement. The 18 squares in
+no window hold most of the span (``eco3_net_0``) down the column channel
+between tiles 4 and 5 (column 34) and part of the buffered pin net's old
+wires at the sequencer (row 19). They were not checked by any draw, and no
+further draw of the top was run for release 1.3.

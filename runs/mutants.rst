@@ -170,3 +170,18 @@ router's ``!frozen`` inverted in the payload forwarding is caught, by run
 ``backpressure`` in this draw (``errors`` in release 1.1's).
 The survivor is the same, the MBIST controller's done flag of tile 1
 inverted. The tile's draw and survivor are release 1.0's (run S15).
+
+Release 1.3
+===========
+
+Release 1.3's mutant check runs on release 1.3's patched RTL with its bench
+(run E4): 29 of 30 caught, 20 of 20 of the control mutants (one more proved
+equivalent). Two mutants of the draw fall in the MBIST controller,
+``all_finished`` stuck at 0, which run ``mbist`` catches, and the done flag of
+tile 1 inverted, the survivor of every release since 1.0. No mutant of the
+draw falls on a line that release 1.3 changed; the sign-off command draws
+them itself. The changed lines are mutated by hand instead, as the faulty
+copies of ``eco3-bench-selftest`` (``tests/cases/eco3_bench/``): the
+controller on the raw pin or one cycle behind the router, a synchronizer of three stages, done
+cleared only by a start that runs, done kept by a refused start after a pass,
+a fall ignored, and version 0x02. The bench kills all seven (CI on e5c76a9).

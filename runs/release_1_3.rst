@@ -74,3 +74,111 @@ stage takes about two and a half minutes, most of it the mapping's proofs.
      - +22.6 ps
      - +11.2 ps
      - release layout
+
+The mapping of E3 takes ``spare_3_23`` (``BUFx4``) 27.5 µm from the
+synchronizer's inverter, which drives 222.4 µm to the three controller
+inputs down the column channel between tiles 4 and 5, 183 µm of it on M5;
+``spare_4_9`` and ``spare_4_2`` (``NAND2x1``) and ``spare_4_0`` (``INVx2``)
+for done; and ``spare_3_22`` (``NOR2x1``) and ``spare_3_26`` (``OR2x2``) for
+``read_data[8]`` (``build/cluster_eco3/eco3.patch.rpt``). Its worst setup
+path at sign-off is ``read_data[8]`` through the OR2, +11.2 ps against
+release 1.2's worst of +17.0 ps on ``read_data[25]``.
+
+Whole sign-off of E3 (E4)
+=========================
+
+E3's top went through the whole sign-off with ``--record``, on the tile's
+whole run of the same build (``SIGNOFF PASS tile_eco2: 30 passed``, release
+1.2's tile): ``SIGNOFF PASS cluster_eco3: 30 passed``, with frozen (11 items,
+V7 to M9 among them), goals (0 cells added, removed, moved or resized, 19 nets
+rerouted, at most 33), equiv, rtl, gatesim, DRC, LVS, levels and record. The
+top's figures went into ``runs/signoff.csv``. The own checks of release 1.3
+then passed on E3 with their self-tests in the work tree, among them the
+proof against the synthesis (``make eco3-equiv``: 6,289 registers paired),
+the proof between the releases (``make eco3-diff``: 15 points, exactly the
+list), the march on the routed netlist and the reach with the taken spares
+out.
+
+Release run R5
+==============
+
+Release 1.3 is commit 1be4def. Run R5 is one ``make signoff`` from a clean
+clone of it, in 3,863 s (64 minutes), beside a CI run of commit e5c76a9: 50 of
+50 targets pass (excerpts in ``runs/excerpts/release_1_3_*.txt``).
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_eco3: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS  record       21 of 21 items passed, 0 s
+   6289 registers paired, 14 of them under a new name; unpaired: none of the golden's, the candidate's 47 spare flops
+   NOT-EQUIVALENT (exit 1): 15 points differ, exactly those of flow/eco3/changed_points.txt
+   func SS: setup worst slack 10.9 ps, total negative slack 0.0 ps, 0 endpoints negative
+   func FF: hold worst slack 7.0 ps, total negative slack 0.0 ps, 0 endpoints negative
+   cluster_eco3: 582 placed windows take 15 of the change's 33 squares
+
+The lock check has nothing to compare in a clone that stands apart from the
+project's locked limits, and passed in E4 from the work tree. Both runs
+match their records. The layouts that R5 built are byte-identical to E3's
+and to the earlier releases' records, by the SHA-256 sums of their DEFs:
+release 1.3's top (93721736…), release 1.2's tile (2d6c5b94…) and top
+(3df2c34a…), release 1.1's top (4cd6fa16…), release 1.0's tile (003d234f…)
+and top (bed25295…). The hand-off's tile views are those of release 1.2's
+hand-off of the same build, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R4)
+     - Release 1.3 (R5)
+   * - Setup slack at SS, every mode, tile and top
+     - +52.9 ps, +17.0 ps
+     - +52.9 ps, +11.2 ps
+   * - Hold slack at FF, every mode, tile and top
+     - +10.0 ps, +7.2 ps
+     - +10.0 ps, +7.2 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +16.8 ps, +7.0 ps
+     - +10.9 ps, +7.0 ps
+   * - Capture hold at FF, crossing paths
+     - +7.6 ps, +74.6 ps
+     - +7.6 ps, +74.6 ps
+   * - Spares of the top, taken and free
+     - 0 and 616
+     - 6 and 610
+   * - Spare reach of the top, any spare and each kind
+     - 26.7 µm, 55.9 µm
+     - 26.7 µm, 55.9 µm (taken spares out)
+   * - Nets rerouted, layers changed
+     - 345 nets, base layers and M1 to M7
+     - 19 nets, M1 to M7 and V1 to V6 only; V7 to M9 and base layers
+       unchanged
+   * - Cells added, removed, moved, resized
+     - 724, 3, 0, 0
+     - 0, 0, 0, 0
+   * - Power at the workload, top with tiles
+     - 739.8 mW
+     - 739.8 mW
+   * - IR drop, top and with the tile (VDD)
+     - 1.71%, 2.18%
+     - 1.71%, 2.18%
+   * - DRC windows on the change
+     - 582 placed windows, spares of 53 of 90 islands
+     - the same 582; 15 of the change's 33 grid squares
+   * - ID version
+     - 0x02
+     - 0x03
+
+The top lost 5.8 ps of setup on ``read_data[8]``, whose next state passes
+the change's OR2. The other figures hold, since no cell moved and only 19
+nets changed.
+
+What was not run or not met: no further DRC draw of the top, so 18 of the
+change's 33 squares are unchecked (``runs/drc_draws.rst``); no bench case
+drives ``mbist_mode`` for a pulse shorter than its minimum times (DR-34);
+the span's route is not held to a layer, and its delay is derived on the M5
+that the router took (DR-36). Release 1.2's DR-22 case, in its own bench,
+still asserts release 1.2's behaviour and passes on release 1.2's RTL
+(``make eco2-function`` in CI); release 1.3's bench replaces that
+expectation with done read 0 after a refused start.

@@ -505,3 +505,47 @@ their report.json.
      - no judged marker
      -
      - :doc:`drc_draws`
+   * - E1
+     - fbd6ac8
+     - top, release 1.3
+     - metal-only change on five spares, mapped by random patterns; partial run ``--only timing,frozen``: frozen passes (18 nets rerouted); the equivalence check fails at ``apb_prdata[8]`` and the reach check on the OA22
+     - +8.2
+     - 0
+     - +7.2
+     - 0
+     - not run
+     - 69.9%
+     - :doc:`release_1_3`
+   * - E3
+     - f16cca5
+     - top, release 1.3
+     - six spares, every candidate proved; partial run ``--only timing,frozen,goals``: frozen and slack pass, 19 nets rerouted
+     - +11.2
+     - 0
+     - +7.2
+     - 0
+     - not run
+     - 69.9%
+     - :doc:`release_1_3`
+   * - E4
+     - 637cbe6
+     - top, release 1.3
+     - whole sign-off of E3's layout (``signoff/cluster_eco3.toml``, ``--record``) on the tile's run of the same GDS: SIGNOFF PASS, 30 checks
+     - +11.2
+     - 0
+     - +7.2
+     - 0
+     - DRC, LVS, routing pass; IR 1.71%
+     - 69.9%
+     - :doc:`release_1_3`
+   * - R5
+     - 1be4def
+     - both
+     - release 1.3: ``make signoff`` from clean, releases 1.0 to 1.2 rebuilt byte for byte, release 1.3 applied on spares and proved; tile and top SIGNOFF PASS with the release bars (29 and 30 checks), 50 of 50 targets pass, 3,863 s
+     - +52.9 / +11.2
+     - 0
+     - +10.0 / +7.2
+     - 0
+     - DRC, LVS, routing pass; IR 0.47% / 1.71%
+     - 54.5% / 69.9%
+     - :doc:`release_1_3`
