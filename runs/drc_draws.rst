@@ -220,5 +220,23 @@ Every other net of the change lies wholly in drawn squares, apart from one
 square each of three tie nets and of running's complement. The 18 squares in
 no window hold most of the span (``eco3_net_0``) down the column channel
 between tiles 4 and 5 (column 34) and part of the buffered pin net's old
-wires at the sequencer (row 19). They were not checked by any draw, and no
-further draw of the top was run for release 1.3.
+wires at the sequencer (row 19).
+
+One more draw of the same layout, ``signoff run signoff/cluster_eco3.toml
+--only drc --seed 2 -j 12``, passed in 1,137 s with no judged marker
+(692,652 markers in the 17 stock rules). It placed 578 windows, 241 of them
+shared with the default draw, and together the two draws take 21 of the
+change's 33 squares:
+
+.. code-block:: text
+
+   cluster_eco3.drc-seed2: 578 placed windows take 17 of the change's 33 squares
+   together: 21 of 33 squares of the change in a drawn window
+   net eco3_net_0: 13 of 24 squares drawn
+   net net25500: 8 of 9 squares drawn
+   squares of the change in no window: 30,19 34,21 34,22 34,24 34,25 34,26 34,27 34,29 34,30 34,32 34,33 34,34
+
+The 12 squares left, 11 of them on the span in the channel between tiles 4
+and 5 and one of the buffered pin net at the sequencer, were not checked by
+any draw. The squares were read by ``flow/check/drc_windows.py`` from E4's
+and the seed-2 run's folders, in about 20 minutes.

@@ -165,7 +165,8 @@ hand-off of the same build, byte for byte.
      - 1.71%, 2.18%
    * - DRC windows on the change
      - 582 placed windows, spares of 53 of 90 islands
-     - the same 582; 15 of the change's 33 grid squares
+     - the same 582, 15 of the change's 33 grid squares; with a second draw
+       21 of 33
    * - ID version
      - 0x02
      - 0x03
@@ -174,8 +175,9 @@ The top lost 5.8 ps of setup on ``read_data[8]``, whose next state passes
 the change's OR2. The other figures hold, since no cell moved and only 19
 nets changed.
 
-What was not run or not met: no further DRC draw of the top, so 18 of the
-change's 33 squares are unchecked (``runs/drc_draws.rst``); no bench case
+What was not run or not met: one more DRC draw of the top (seed 2, clean)
+brings the change's squares in a drawn window to 21 of 33, and 12, most of
+them on the span, are unchecked (``runs/drc_draws.rst``); no bench case
 drives ``mbist_mode`` for a pulse shorter than its minimum times (DR-34);
 the span's route is not held to a layer, and its delay is derived on the M5
 that the router took (DR-36). Release 1.2's DR-22 case, in its own bench,

@@ -549,3 +549,14 @@ their report.json.
      - DRC, LVS, routing pass; IR 0.47% / 1.71%
      - 54.5% / 69.9%
      - :doc:`release_1_3`
+   * - DRC draws 1.3
+     - 0883b6a
+     - top, release 1.3
+     - partial run ``cluster_eco3.drc-seed2`` (``--only drc``) on E3's top: 578 windows placed, with the default draw 21 of the change's 33 grid squares
+     -
+     -
+     -
+     -
+     - no judged marker
+     -
+     - :doc:`drc_draws`

@@ -72,7 +72,7 @@ figures are those of its release run R4.
 | scan chains | 6 a tile, 4 at the top, ≤ 1,600 flops | tile 6, longest 977; top 4, longest 1,572 (chain 49); all 52 shift through the routed netlists | `make eco3-scan-chains eco3-scan`, R5 |
 | SLVT share | ≤ 32% of cells | tile 0%, top 0% | `make tile-eco2-targets`, R5 |
 | macro input setup slack | ≥ 50 ps at SS, collars in | tile 358.6 ps | `make tile-eco2-targets`, R5 |
-| DRC, LVS | clean | clean at both levels; DRC on 52 of 256 and 627 of 3,132 windows, which take 15 of the 33 grid squares of release 1.3's change | R5; `make eco3-drc-windows`, `runs/drc_draws.rst` |
+| DRC, LVS | clean | clean at both levels; DRC on 52 of 256 and 627 of 3,132 windows, which take 15 of the 33 grid squares of release 1.3's change (21 with a second draw of the top, clean) | R5; `make eco3-drc-windows`, `runs/drc_draws.rst` |
 | coverage | 90% lines and branches | tile 100% / 99.5%; cluster 99.0% / 97.5% on release 1.3's RTL | R5 |
 | mutants | 85% and 70% caught | tile 96.7% / 100%; cluster 96.7% / 100% (all / control); the changed lines mutated by hand, all seven killed | R5, `make eco3-bench-selftest` |
 | cells | tile about 27,000 (at most 54,000), top about 12,000 (at most 24,000) | tile 25,060 synthesized, top 15,126 | size check, R5 |
@@ -168,9 +168,9 @@ What stays open:
 - Sign-off does not judge the DRC markers that stock blocks break too (689,218 at release 1.3's top, 23,416 at
   its tile). Its DRC runs on a sample of windows: R5's draws take 52 of the tile's 256 windows and 627 of the top's
   3,132, the same places as release 1.2's. With two more draws of the tile (release 1.2, seeds 2 and 3) 104
-  distinct tile windows are clean. The top's draw takes 15 of the 33 grid squares that release 1.3's wires and
-  taken spares stand in; the other 18, most of the span down the channel between tiles 4 and 5, are unchecked
-  (`runs/drc_draws.rst`).
+  distinct tile windows are clean. The top's default draw takes 15 of the 33 grid squares that release 1.3's wires
+  and taken spares stand in, and with one more draw (seed 2, clean) 21; the other 12, most of them on the span down
+  the channel between tiles 4 and 5, are unchecked (`runs/drc_draws.rst`).
 - The sign-off command's mutant check can stop with "Text file busy" at more than one core (seen once in CI on
   b9407f7); CI runs it on one core. `make signoff` runs it at four cores (tile) and ten (cluster), which passed
   in runs R1 to R4, K18 and S15.
