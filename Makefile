@@ -307,6 +307,7 @@ include flow/eco2_handoff.mk
 include flow/eco3.mk
 include flow/eco3_bench.mk
 include flow/eco3_checks.mk
+include flow/grade.mk
 
 include flow/check/checks.mk
 include tools/checks.mk

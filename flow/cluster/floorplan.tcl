@@ -185,6 +185,12 @@ set_io_pin_constraint -region "bottom:$apb_x0-$apb_x1" -pin_names [get_ports {pc
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {test_mode scan_en mbist_mode scan_*}]
 place_pins -hor_layers $notch_west_layer -ver_layers $south_layers -corner_avoidance $corner_keepout
 
+# a layout that keeps an earlier release's pins places them from its table, to the database unit
+if {[info exists pin_table]} {
+  source flow/grade/pin_table.tcl
+  pin_table_apply $pin_table
+}
+
 # hub registers: each is set FIRM on a free site of its box before placement, as near as the box allows to the
 # pin it serves, so that the placer draws the logic between them. With fences on groups instead, the placer
 # spread the logic between a fence and its loads over the die, and legalisation moved cells up to 275 um.

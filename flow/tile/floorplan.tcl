@@ -49,6 +49,16 @@ set core_side [flow_dbu [expr {sqrt(($macro_area + $cell_area_growth * $cell_are
 set core_width [expr {int(ceil(double($core_side) / $x_step)) * $x_step}]
 set core_height [expr {int(ceil(double($core_side) / $y_step)) * $y_step}]
 
+# a layout that must drop into an earlier release's place gives its core size, on the same grids
+if {[info exists core_size_um]} {
+  lassign $core_size_um fixed_width fixed_height
+  set core_width [flow_dbu $fixed_width]
+  set core_height [flow_dbu $fixed_height]
+  if {$core_width % $x_step || $core_height % $y_step} {
+    error "core of $fixed_width x $fixed_height um is off the placement grid"
+  }
+}
+
 # one grid step of margin keeps the core corner on both grids
 set margin $y_step
 set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -168,6 +178,12 @@ set_io_pin_constraint -region [south [expr {$result_alley - $result_span}] [expr
 set_io_pin_constraint -region [south [expr {$result_alley + $result_span}] $core_right] \
   -pin_names [get_ports {bist_* mbist_mode test_mode scan_*}]
 place_pins -hor_layers M4 -ver_layers $pin_layers
+
+# a layout that keeps an earlier release's pins places them from its table, to the database unit
+if {[info exists pin_table]} {
+  source flow/grade/pin_table.tcl
+  pin_table_apply $pin_table
+}
 
 # power grid: rails on m1 and m2, m5 straps over cells and macros, m6 straps as the supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
