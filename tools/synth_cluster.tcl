@@ -34,7 +34,14 @@ set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H} -per_po
 read_rtl -top $top -blackbox tct_tile {*}$rtl_files
 link_design $top
 
-read_sdc -read_dir /opt/signoff $sdc
+# a mode file may source shared constraints from another folder; SYNTH_SDC_DIRS names such folders
+set sdc_dirs [list -read_dir /opt/signoff]
+if {[info exists ::env(SYNTH_SDC_DIRS)]} {
+  foreach dir $::env(SYNTH_SDC_DIRS) {
+    lappend sdc_dirs -read_dir $dir
+  }
+}
+read_sdc {*}$sdc_dirs $sdc
 
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
