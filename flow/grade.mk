@@ -18,8 +18,8 @@ GRADE_CLUSTER_SETTINGS := $(CLUSTER_SETTINGS) $(sort $(wildcard flow/cluster_$(G
 build/tile_$(GRADE)/%: override THREADS = $(TILE_THREADS)
 build/cluster_$(GRADE)/%: override THREADS = $(CLUSTER_THREADS)
 
-# release 1.3's function: rtl/ with eco/rtl.patch and eco/rtl3.patch, applied to a copy
-GRADE_PATCHES := eco/rtl.patch eco/rtl3.patch
+# release 1.3's function and bench: rtl/, tb/ and model/ with the release's patches, applied to a copy
+GRADE_PATCHES := eco/rtl.patch eco/rtl3.patch eco/bench.patch eco/bench2.patch eco/bench3.patch
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: grade-sources grade-tile-synth grade-tile-floorplan grade-tile-place grade-tile-clock grade-tile-route \
@@ -28,11 +28,11 @@ GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 grade-sources: $(GRADE_SRC)/applied
 
 $(GRADE_SRC)/inputs.stamp: FORCE
-	$(call content_stamp,$(sort $(wildcard rtl/*.sv)) $(GRADE_PATCHES),)
+	$(call content_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.sh tb/models/*.v model/*.sv)) $(GRADE_PATCHES),)
 
 $(GRADE_SRC)/applied: $(GRADE_SRC)/inputs.stamp
-	@rm -rf $(GRADE_SRC)/rtl $@
-	@cp -r rtl $(GRADE_SRC)/
+	@rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_SRC)/model $@
+	@cp -r rtl tb model $(GRADE_SRC)/
 	@for patch in $(GRADE_PATCHES); do \
 	  patch -p1 -s -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
@@ -83,5 +83,155 @@ $(GRADE_TILE)/route.stamp: $(GRADE_TILE)/clock.odb FORCE
 $(GRADE_TILE)/route.odb: $(GRADE_TILE)/route.stamp
 	$(call flow_stage,tile_$(GRADE),route)
 	@cat $(GRADE_TILE)/route.timing.rpt
+
+# the tile's spare cells by release 1.2's plan, placed on the routed tile with its nets held (release 1.2's stages)
+.PHONY: grade-tile-spares grade-tile-views grade-tile-final
+
+grade-tile-spares: $(GRADE_TILE)/eco2.odb
+
+$(GRADE_TILE)/eco2.stamp: $(GRADE_TILE)/route.odb FORCE
+	$(call content_stamp,$(GRADE_TILE)/route.odb $(GRADE_TILE)/route.def $(FLOW_LIBRARY) $(GRADE_TILE_SETTINGS) \
+	  $(GRADE_TILE_SDC) $(ECO2_COMMON) flow/tile/eco2.tcl flow/tile/eco2_route.tcl flow/tile/eco2_final.tcl,$(SPARE_PLAN_DISTANCE) $(SPARE_PLAN_KIT_DISTANCE) $(SPARE_RATE))
+
+$(GRADE_TILE)/eco2.odb: $(GRADE_TILE)/eco2.stamp
+	$(call eco2_steps,$(GRADE_TILE),tile_$(GRADE),$(GRADE_TILE)/route.odb,$(GRADE_TILE)/route.def)
+
+# the tile's layout: DEF, netlist and GDS (the cells' layouts of all three thresholds)
+GRADE_CELL_GDS := $(TILE_CELL_GDS) $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+GRADE_TILE_LEFS := $(TILE_LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+grade-tile-final: $(GRADE_TILE)/final/tct_tile.gds
+
+$(GRADE_TILE)/final/tct_tile.def: $(GRADE_TILE)/eco2.odb
+	@mkdir -p $(GRADE_TILE)/final
+	cp $(GRADE_TILE)/eco2.def $@
+	cp $(GRADE_TILE)/eco2.v $(GRADE_TILE)/final/tct_tile.v
+
+$(GRADE_TILE)/final/tct_tile.gds: $(GRADE_TILE)/final/tct_tile.def flow/lib/gds.py
+	klayout -zz -rd def_file=$(GRADE_TILE)/final/tct_tile.def -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(GRADE_TILE_LEFS)" -rd cells="$(GRADE_CELL_GDS)" -rd top=tct_tile -rd out=$@ -r flow/lib/gds.py
+
+# the tile's views for the top, from the tile with its spares: the abstract, and one timing view a session for each
+# corner; the views session opens route.odb of its build folder, so a folder with a link stands in
+GRADE_TILE_VIEWS := $(GRADE_CLUSTER)/tile
+
+grade-tile-views: $(GRADE_TILE_VIEWS)/tct_tile.lef
+
+$(GRADE_TILE_VIEWS)/views.stamp: $(GRADE_TILE)/eco2.odb FORCE
+	$(call content_stamp,$(GRADE_TILE)/eco2.odb flow/tile/views.tcl $(FLOW_LIBRARY) $(GRADE_TILE_SETTINGS) $(GRADE_TILE_SDC),$(TILE_VIEW_CORNERS))
+
+$(GRADE_TILE_VIEWS)/tct_tile.lef: $(GRADE_TILE_VIEWS)/views.stamp
+	@mkdir -p $(GRADE_TILE)/views_source
+	@ln -sfn ../eco2.odb $(GRADE_TILE)/views_source/route.odb
+	@for view in lef $(TILE_VIEW_CORNERS); do \
+	  FLOW_BLOCK=tile_$(GRADE) FLOW_STAGE=views FLOW_BUILD=$(GRADE_TILE)/views_source FLOW_THREADS=$(THREADS) \
+	    FLOW_VIEW_SOURCE=route FLOW_VIEW=$$view FLOW_VIEWS=$(GRADE_TILE_VIEWS) \
+	    $(call pnr_run,$(GRADE_TILE_VIEWS)/views_$$view.log,flow/lib/run.tcl) > /dev/null \
+	    || { tail -5 $(GRADE_TILE_VIEWS)/views_$$view.log; exit 1; }; \
+	done
+
+# the top: synthesis at the grade's clock, the tile a black box timed by the grade tile's slow-corner view
+.PHONY: grade-cluster-synth grade-cluster-floorplan grade-cluster-place grade-cluster-clock grade-cluster-route \
+  grade-cluster-eco grade-cluster-spacing grade-cluster-spares grade-cluster-final
+
+grade-cluster-synth: $(GRADE_CLUSTER)/synth/tct_cluster.v
+
+$(GRADE_CLUSTER)/synth.stamp: $(GRADE_TILE_VIEWS)/tct_tile.lef FORCE
+	$(call content_stamp,$(GRADE_RTL_FILES) $(GRADE_CLUSTER_SDC) tools/synth_cluster.tcl $(GRADE_TILE_VIEWS)/tct_tile_ss.lib,tct_cluster)
+
+$(GRADE_CLUSTER)/synth/tct_cluster.v: $(GRADE_CLUSTER)/synth.stamp
+	@mkdir -p $(GRADE_CLUSTER)/synth
+	SYNTH_SDC_DIRS=constraints/cluster $(call synth_cluster_run,tct_cluster,constraints/cluster_$(GRADE)/func.sdc,$(GRADE_CLUSTER)/synth,$(GRADE_TILE_VIEWS)/tct_tile_ss.lib,$(GRADE_RTL_FILES)) \
+	  > $(GRADE_CLUSTER)/synth.log 2>&1 || { tail -20 $(GRADE_CLUSTER)/synth.log; exit 1; }
+
+grade-cluster-floorplan: $(GRADE_CLUSTER)/floorplan.odb
+grade-cluster-place: $(GRADE_CLUSTER)/place.odb
+grade-cluster-clock: $(GRADE_CLUSTER)/clock.odb
+grade-cluster-route: $(GRADE_CLUSTER)/route.odb
+grade-cluster-eco: $(GRADE_CLUSTER)/eco.odb
+grade-cluster-spacing: $(GRADE_CLUSTER)/spacing.odb
+
+GRADE_CLUSTER_VIEWS := $(GRADE_TILE_VIEWS)/tct_tile.lef $(GRADE_TILE_VIEWS)/tct_tile_ss.lib $(GRADE_TILE_VIEWS)/tct_tile_ff.lib
+
+$(GRADE_CLUSTER)/floorplan.stamp: $(GRADE_CLUSTER)/synth/tct_cluster.v FORCE
+	$(call content_stamp,$(GRADE_CLUSTER)/synth/tct_cluster.v $(GRADE_CLUSTER_VIEWS) $(FLOW_LIBRARY) \
+	  $(GRADE_CLUSTER_SETTINGS) flow/cluster/floorplan.tcl flow/grade/pin_table.tcl flow/cluster_$(GRADE)/pins.txt $(GRADE_CLUSTER_SDC),)
+
+$(GRADE_CLUSTER)/floorplan.odb: $(GRADE_CLUSTER)/floorplan.stamp
+	$(call flow_stage,cluster_$(GRADE),floorplan)
+
+# each later stage of the top from the one before: $(call grade_cluster_stage,STAGE,FROM,SCRIPTS)
+define grade_cluster_stage
+$(GRADE_CLUSTER)/$(1).stamp: $(GRADE_CLUSTER)/$(2).odb FORCE
+	$$(call content_stamp,$(GRADE_CLUSTER)/$(2).odb $(GRADE_CLUSTER_VIEWS) $(FLOW_LIBRARY) $(GRADE_CLUSTER_SETTINGS) \
+	  flow/cluster/session.tcl $(3) $(GRADE_CLUSTER_SDC),)
+
+$(GRADE_CLUSTER)/$(1).odb: $(GRADE_CLUSTER)/$(1).stamp
+	$$(call flow_stage,cluster_$(GRADE),$(1))
+	@cat $(GRADE_CLUSTER)/$(1).timing.rpt
+endef
+$(eval $(call grade_cluster_stage,place,floorplan,flow/cluster/place.tcl))
+$(eval $(call grade_cluster_stage,clock,place,flow/cluster/clock.tcl))
+$(eval $(call grade_cluster_stage,route,clock,flow/cluster/route.tcl))
+$(eval $(call grade_cluster_stage,eco,route,flow/cluster/eco.tcl))
+
+# the routed top extracted as sign-off extracts it, and nets near the slew limit on it spaced on M7
+GRADE_CLUSTER_LEFS := $(CLUSTER_LEFS:$(abspath $(TILE_VIEWS)/tct_tile.lef)=) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(abspath $(GRADE_TILE_VIEWS)/tct_tile.lef)
+
+$(GRADE_CLUSTER)/coupled.stamp: $(GRADE_CLUSTER)/eco.odb FORCE
+	$(call content_stamp,$(GRADE_CLUSTER)/eco.def $(GRADE_CLUSTER_LEFS) $(PLATFORM)/setRC.tcl flow/cluster/coupled.tcl,)
+
+$(GRADE_CLUSTER)/eco.coupled.spef: $(GRADE_CLUSTER)/coupled.stamp
+	FLOW_COUPLED_LEFS="$(GRADE_CLUSTER_LEFS)" FLOW_COUPLED_DEF=$(GRADE_CLUSTER)/eco.def FLOW_COUPLED_RC=$(PLATFORM)/setRC.tcl \
+	  FLOW_COUPLED_RULES=$(PLATFORM)/rcx_patterns.rules FLOW_COUPLED_SPEF=$@.tmp \
+	  openroad -no_splash -exit -threads $(THREADS) flow/cluster/coupled.tcl > $(GRADE_CLUSTER)/coupled.log 2>&1 \
+	  || { tail -5 $(GRADE_CLUSTER)/coupled.log; exit 1; }
+	mv $@.tmp $@
+
+$(GRADE_CLUSTER)/spacing.stamp: $(GRADE_CLUSTER)/eco.coupled.spef FORCE
+	$(call content_stamp,$(GRADE_CLUSTER)/eco.odb $(GRADE_CLUSTER)/eco.coupled.spef $(GRADE_CLUSTER_VIEWS) $(FLOW_LIBRARY) \
+	  $(GRADE_CLUSTER_SETTINGS) flow/cluster/session.tcl flow/cluster/spacing.tcl $(GRADE_CLUSTER_SDC),)
+
+$(GRADE_CLUSTER)/spacing.odb: $(GRADE_CLUSTER)/spacing.stamp
+	$(call flow_stage,cluster_$(GRADE),spacing)
+	@cat $(GRADE_CLUSTER)/spacing.timing.rpt
+
+# the top's spare cells by release 1.2's plan, on the spaced top with its nets held
+grade-cluster-spares: $(GRADE_CLUSTER)/eco2.odb
+
+$(GRADE_CLUSTER)/eco2.stamp: $(GRADE_CLUSTER)/spacing.odb FORCE
+	$(call content_stamp,$(GRADE_CLUSTER)/spacing.odb $(GRADE_CLUSTER)/spacing.def $(GRADE_CLUSTER_VIEWS) $(FLOW_LIBRARY) \
+	  $(GRADE_CLUSTER_SETTINGS) flow/cluster/session.tcl $(GRADE_CLUSTER_SDC) $(ECO2_COMMON) flow/cluster/eco2_route.tcl \
+	  flow/cluster/eco2_final.tcl,$(SPARE_PLAN_DISTANCE) $(SPARE_PLAN_KIT_DISTANCE) $(SPARE_RATE))
+
+$(GRADE_CLUSTER)/eco2.odb: $(GRADE_CLUSTER)/eco2.stamp
+	$(call eco2_steps,$(GRADE_CLUSTER),cluster_$(GRADE),$(GRADE_CLUSTER)/spacing.odb,$(GRADE_CLUSTER)/spacing.def)
+
+# the top's layout: DEF, netlist, and the GDS with the grade tile's GDS in every instance
+grade-cluster-final: $(GRADE_CLUSTER)/final/tct_cluster.gds
+
+$(GRADE_CLUSTER)/final/tct_cluster.def: $(GRADE_CLUSTER)/eco2.odb
+	@mkdir -p $(GRADE_CLUSTER)/final
+	cp $(GRADE_CLUSTER)/eco2.def $@
+	cp $(GRADE_CLUSTER)/eco2.v $(GRADE_CLUSTER)/final/tct_cluster.v
+
+$(GRADE_CLUSTER)/final/tct_cluster.gds: $(GRADE_CLUSTER)/final/tct_cluster.def $(GRADE_TILE)/final/tct_tile.gds flow/cluster/gds.py
+	klayout -zz -rd def_file=$(GRADE_CLUSTER)/final/tct_cluster.def -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(GRADE_CLUSTER_LEFS)" -rd cells="$(GRADE_CELL_GDS)" -rd tile_gds=$(GRADE_TILE)/final/tct_tile.gds \
+	  -rd top=tct_cluster -rd out=$@ -r flow/cluster/gds.py
+
+# sign-off's supply sources at the grade's bump sites, as for the release (make cluster-power-sources)
+.PHONY: grade-power-sources grade-pin-tables
+
+grade-power-sources: $(GRADE_CLUSTER)/floorplan.odb
+	python3 flow/cluster/power_sources.py $(GRADE_CLUSTER)/floorplan.bumps $(GRADE_CLUSTER)/floorplan.def $(BUMP_PAD_UM) \
+	  signoff/cluster_$(GRADE).toml
+
+# the pin tables that keep release 1.3's pins: the tile's from release 1.0's routed tile, whose pins releases 1.2 and
+# 1.3 keep, and the top's from release 1.3's changed top
+grade-pin-tables: $(TILE)/final/tct_tile.def $(ECO3)/final/tct_cluster.def
+	python3 flow/grade/pin_table.py $(TILE)/final/tct_tile.def flow/tile_$(GRADE)/pins.txt
+	python3 flow/grade/pin_table.py $(ECO3)/final/tct_cluster.def flow/cluster_$(GRADE)/pins.txt
 
 endif

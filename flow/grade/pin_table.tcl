@@ -33,7 +33,8 @@ proc pin_table_apply {table} {
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-    $bpin setPlacementStatus $status
+    # DEF's FIXED is the database's FIRM
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM COVER COVER} $status]
     incr placed
   }
   if {[dict size $rows]} {

@@ -1,0 +1,2 @@
+# the grade runs the release's stage with its own settings
+source flow/tile/eco2_final.tcl
