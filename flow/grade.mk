@@ -234,4 +234,59 @@ grade-pin-tables: $(TILE)/final/tct_tile.def $(ECO3)/final/tct_cluster.def
 	python3 flow/grade/pin_table.py $(TILE)/final/tct_tile.def flow/tile_$(GRADE)/pins.txt
 	python3 flow/grade/pin_table.py $(ECO3)/final/tct_cluster.def flow/cluster_$(GRADE)/pins.txt
 
+# the specification's ceiling of 32% SLVT cells at each level, and the count of hold buffers; the self-test holds the
+# tile to 1%, which it must fail
+.PHONY: grade-vt-share grade-vt-share-selftest grade-tile-early
+
+SLVT_CEILING := 32
+
+grade-vt-share: $(GRADE_TILE)/final/tct_tile.def $(GRADE_CLUSTER)/final/tct_cluster.def
+	@python3 flow/grade/vt_share.py $(GRADE_TILE)/final/tct_tile.def $(SLVT_CEILING) | sed 's/^/tile: /'
+	@python3 flow/grade/vt_share.py $(GRADE_CLUSTER)/final/tct_cluster.def $(SLVT_CEILING) | sed 's/^/top: /'
+
+grade-vt-share-selftest: $(GRADE_TILE)/final/tct_tile.def
+	@if python3 flow/grade/vt_share.py $(GRADE_TILE)/final/tct_tile.def 1 > $(GRADE_TILE)/vt_selftest.log; then \
+	  echo "SLVT ceiling of 1%: passed"; exit 1; fi
+	@grep '^fault' $(GRADE_TILE)/vt_selftest.log | sed 's/^/SLVT ceiling of 1%: /'
+
+# sign-off's early checks of the grade tile's synthesized netlist, as CI runs them
+grade-tile-early: $(GRADE_TILE)/synth/tct_tile.v
+	signoff run signoff/tile_$(GRADE).toml --early $(GRADE_TILE)/synth/tct_tile.v --out $(SIGNOFF_OUT)/tile_$(GRADE).early
+
+# pictures of both routed levels, drawn by OpenROAD from the final DEFs, for the documents
+.PHONY: grade-pictures
+
+grade-pictures: $(GRADE_TILE)/final/tct_tile.def $(GRADE_CLUSTER)/final/tct_cluster.def flow/cluster/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_LEFS="$(GRADE_TILE_LEFS)" FLOW_PICTURE_DEF=$(GRADE_TILE)/final/tct_tile.def \
+	  FLOW_PICTURE=doc/images/tile_$(GRADE).png openroad -no_splash -exit -threads 4 flow/cluster/picture.tcl \
+	  > $(GRADE_TILE)/picture.log 2>&1 || { tail -5 $(GRADE_TILE)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_LEFS="$(GRADE_CLUSTER_LEFS)" FLOW_PICTURE_DEF=$(GRADE_CLUSTER)/final/tct_cluster.def \
+	  FLOW_PICTURE=doc/images/cluster_$(GRADE).png openroad -no_splash -exit -threads 4 flow/cluster/picture.tcl \
+	  > $(GRADE_CLUSTER)/picture.log 2>&1 || { tail -5 $(GRADE_CLUSTER)/picture.log; exit 1; }
+
+# power by group of both grades at each level, from the sign-off runs of release 1.3 and of the grade
+.PHONY: grade-power-groups
+grade-power-groups:
+	@python3 flow/grade/power_groups.py "Tile 1.3=$(SIGNOFF_OUT)/tile_eco2" "Tile 1.1 GHz=$(SIGNOFF_OUT)/tile_$(GRADE)" \
+	  "Top 1.3=$(SIGNOFF_OUT)/cluster_eco3" "Top 1.1 GHz=$(SIGNOFF_OUT)/cluster_$(GRADE)"
+
+# The grade's whole sign-off: both levels from RTL to GDS, the sign-off command on the tile and on the top with the
+# release bars, and the project's own checks. Each line runs its lanes side by side; the top's sign-off starts after
+# the tile's, whose power and judged GDS it reads when it starts.
+.PHONY: grade-tile-signoff grade-cluster-signoff signoff-1100
+
+grade-tile-signoff:
+	signoff run signoff/tile_$(GRADE).toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_BARS)
+
+grade-cluster-signoff:
+	signoff run signoff/cluster_$(GRADE).toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
+
+signoff-1100:
+	@tests/landing.sh grade-cluster-final,grade-tile-final,check-cell-models || exit 1; \
+	status=0; \
+	tests/landing.sh grade-tile-signoff $(GRADE_LAYOUT_CHECKS) grade-vt-share,grade-vt-share-selftest || status=1; \
+	tests/landing.sh grade-cluster-signoff || status=1; \
+	tests/landing.sh $(GRADE_RUN_CHECKS) || status=1; \
+	exit $$status
+
 endif

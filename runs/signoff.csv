@@ -90,6 +90,21 @@ tile,setup_slack_ns,0.052827
 tile,synth_cells,25060
 tile,timed_endpoints,38243
 tile,wire_length_um,271671
+tile_1100mhz,bench_steady_end_ns,37605
+tile_1100mhz,bench_steady_start_ns,15198
+tile_1100mhz,bench_step_cycles,8217
+tile_1100mhz,cell_area_um2,4640.9
+tile_1100mhz,core_area_um2,24119.3
+tile_1100mhz,die_area_um2,25479.8
+tile_1100mhz,excepted_endpoints,0
+tile_1100mhz,exceptions,5
+tile_1100mhz,hold_slack_ns,0.0086
+tile_1100mhz,period_ns,0.909
+tile_1100mhz,power_mw,98.3563
+tile_1100mhz,setup_slack_ns,0.033918
+tile_1100mhz,synth_cells,25193
+tile_1100mhz,timed_endpoints,38243
+tile_1100mhz,wire_length_um,271233
 tile_eco2,bench_steady_end_ns,41370
 tile_eco2,bench_steady_start_ns,16719
 tile_eco2,bench_step_cycles,8217
