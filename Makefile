@@ -181,7 +181,7 @@ tile-stage-selftest: $(TILE)/place.odb
 # beside the flow
 SIGNOFF_OUT := build/signoff
 
-LANDING := tile-function cluster-function eco1-function,eco1-bench-selftest,eco2-function,eco2-bench-selftest,eco3-function,eco3-bench-selftest \
+LANDING := tile-function,grade-tile-early cluster-function eco1-function,eco1-bench-selftest,eco2-function,eco2-bench-selftest,eco3-function,eco3-bench-selftest \
   tile-mutants cluster-mutants \
   cluster-power-sources-selftest,tile,tile-equiv,tile-equiv-selftest,tile-early,cluster-synth,cluster-equiv-synth,cluster-early,cluster
 
