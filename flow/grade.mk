@@ -234,20 +234,25 @@ grade-pin-tables: $(TILE)/final/tct_tile.def $(ECO3)/final/tct_cluster.def
 	python3 flow/grade/pin_table.py $(TILE)/final/tct_tile.def flow/tile_$(GRADE)/pins.txt
 	python3 flow/grade/pin_table.py $(ECO3)/final/tct_cluster.def flow/cluster_$(GRADE)/pins.txt
 
-# the specification's ceiling of 32% SLVT cells at each level, and the count of hold buffers; the self-test holds the
-# tile to 1%, which it must fail
+# the specification's ceiling of 32% SLVT cells at each level, the kinds of cell kept out of SLVT, and the count of
+# hold buffers; the self-tests hold the tile to 1%, and give a case with an SLVT spare, which both must fail
 .PHONY: grade-vt-share grade-vt-share-selftest grade-tile-early
 
 SLVT_CEILING := 32
 
 grade-vt-share: $(GRADE_TILE)/final/tct_tile.def $(GRADE_CLUSTER)/final/tct_cluster.def
-	@python3 flow/grade/vt_share.py $(GRADE_TILE)/final/tct_tile.def $(SLVT_CEILING) | sed 's/^/tile: /'
-	@python3 flow/grade/vt_share.py $(GRADE_CLUSTER)/final/tct_cluster.def $(SLVT_CEILING) | sed 's/^/top: /'
+	@python3 flow/grade/vt_share.py $(GRADE_TILE)/final/tct_tile.def $(SLVT_CEILING) > $(GRADE_TILE)/vt_share.txt; \
+	  status=$$?; sed 's/^/tile: /' $(GRADE_TILE)/vt_share.txt; exit $$status
+	@python3 flow/grade/vt_share.py $(GRADE_CLUSTER)/final/tct_cluster.def $(SLVT_CEILING) > $(GRADE_CLUSTER)/vt_share.txt; \
+	  status=$$?; sed 's/^/top: /' $(GRADE_CLUSTER)/vt_share.txt; exit $$status
 
 grade-vt-share-selftest: $(GRADE_TILE)/final/tct_tile.def
 	@if python3 flow/grade/vt_share.py $(GRADE_TILE)/final/tct_tile.def 1 > $(GRADE_TILE)/vt_selftest.log; then \
 	  echo "SLVT ceiling of 1%: passed"; exit 1; fi
 	@grep '^fault' $(GRADE_TILE)/vt_selftest.log | sed 's/^/SLVT ceiling of 1%: /'
+	@if python3 flow/grade/vt_share.py tests/cases/grade_vt/slvt_spare.def $(SLVT_CEILING) > $(GRADE_TILE)/vt_selftest.log; then \
+	  echo "SLVT spare: passed"; exit 1; fi
+	@grep '^fault' $(GRADE_TILE)/vt_selftest.log | sed 's/^/SLVT spare: /'
 
 # sign-off's early checks of the grade tile's synthesized netlist, as CI runs them
 grade-tile-early: $(GRADE_TILE)/synth/tct_tile.v
@@ -284,9 +289,67 @@ grade-cluster-signoff:
 signoff-1100:
 	@tests/landing.sh grade-cluster-final,grade-tile-final,check-cell-models || exit 1; \
 	status=0; \
-	tests/landing.sh grade-tile-signoff $(GRADE_LAYOUT_CHECKS) grade-vt-share,grade-vt-share-selftest || status=1; \
+	tests/landing.sh grade-tile-signoff $(GRADE_LAYOUT_CHECKS) grade-vt-share,grade-vt-share-selftest,grade-tile-targets,grade-tile-targets-selftest || status=1; \
 	tests/landing.sh grade-cluster-signoff || status=1; \
 	tests/landing.sh $(GRADE_RUN_CHECKS) || status=1; \
 	exit $$status
+
+# The routed targets that sign-off does not measure (SLVT share, macro input slack at SS with the collars, read and
+# load register stages, scan chains) on the grade's tile with its spares, the top's load stages counted on the
+# grade's top, as release 1.2's tile-eco2-targets. The check opens a stage's database by name, so folders of links
+# stand in. The chain counts may miss by the spare flops alone (flow/check/spare_misses.py).
+.PHONY: grade-tile-targets grade-tile-targets-selftest
+
+GRADE_ROUTED = build/checks_$(GRADE)/routed
+GRADE_ROUTED_CASES = $(ROUTED_CASES) tests/cases/eco2_checks/unused_flop.tcl
+
+define grade_routed_sources
+	$(call need_file,$(GRADE_TILE)/eco2.odb)
+	$(call need_file,$(GRADE_CLUSTER)/eco2.odb)
+	$(call need_file,$(GRADE_TILE)/final/tct_tile.v)
+	$(call need_file,$(GRADE_TILE_VIEWS)/tct_tile.lef)
+	@mkdir -p $(GRADE_ROUTED)/tile_source $(GRADE_ROUTED)/top_source
+	@ln -sfn $(abspath $(GRADE_TILE)/eco2.odb) $(GRADE_ROUTED)/tile_source/route.odb
+	@ln -sfn $(abspath $(GRADE_TILE)/floorplan.figures) $(GRADE_ROUTED)/tile_source/floorplan.figures
+	@ln -sfn $(abspath $(GRADE_TILE)/scan_chains.txt) $(GRADE_ROUTED)/tile_source/scan_chains.txt
+	@ln -sfn $(abspath $(GRADE_CLUSTER)/eco2.odb) $(GRADE_ROUTED)/top_source/place.odb
+	@ln -sfn $(abspath $(GRADE_TILE_VIEWS)) $(GRADE_ROUTED)/top_source/tile
+	@python3 flow/check/spare_cells.py --netlist $(GRADE_TILE)/final/tct_tile.v --top tct_tile > $(GRADE_ROUTED)/tile.spares \
+	  || { cat $(GRADE_ROUTED)/tile.spares; exit 1; }
+	@FLOW_BLOCK=cluster_$(GRADE) FLOW_STAGE=place FLOW_BUILD=$(GRADE_ROUTED)/top_source FLOW_THREADS=4 \
+	  $(call pnr_run,$(GRADE_ROUTED)/top_stages.log,flow/check/routed_targets.tcl) > /dev/null \
+	  || { grep '^target' $(GRADE_ROUTED)/top_stages.log; exit 1; }
+endef
+
+grade_top_edges = $$(sed -n 's/^top load edges \([0-9]*\)$$/\1/p' $(GRADE_ROUTED)/top_stages.log)
+
+# $(call grade_routed_targets,LOG,CASE)
+define grade_routed_targets
+	env FLOW_TOP_LOAD_EDGES=$(grade_top_edges) $(2) FLOW_BLOCK=tile_$(GRADE) FLOW_STAGE=route \
+	  FLOW_BUILD=$(GRADE_ROUTED)/tile_source FLOW_THREADS=4 $(call pnr_run,$(1),flow/check/routed_targets.tcl) > /dev/null
+endef
+
+grade-tile-targets:
+	$(grade_routed_sources)
+	@$(call grade_routed_targets,$(GRADE_ROUTED)/tile_targets.log,); \
+	  grep '^target' $(GRADE_ROUTED)/tile_targets.log | grep -v ' missed'
+	@python3 flow/check/spare_misses.py targets $(GRADE_ROUTED)/tile_targets.log $(GRADE_ROUTED)/tile.spares
+
+# the release's cases on the grade's tile, each of which must miss the target that its first line names
+grade-tile-targets-selftest:
+	$(grade_routed_sources)
+	@for case in $(GRADE_ROUTED_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  expected=$$(sed -n '1s/^# misses \([a-z_0-9]*\):.*/\1/p' $$case); \
+	  variable=$$(case $$case in *.timing.tcl) echo FLOW_CHECK_TIMING_CASE;; *) echo FLOW_CHECK_CASE;; esac); \
+	  log=$(GRADE_ROUTED)/case_$$name.log; \
+	  $(call grade_routed_targets,$$log,$$variable=$$case); \
+	  if python3 flow/check/spare_misses.py targets $$log $(GRADE_ROUTED)/tile.spares > $$log.misses; then \
+	    echo "$$name: the targets were all met"; exit 1; \
+	  fi; \
+	  missed=$$(grep "^$$expected missed\|^target $$expected missed" $$log.misses) \
+	    || { echo "$$name: $$expected was not missed"; tail -3 $$log.misses; exit 1; }; \
+	  echo "$$missed" | head -1 | sed "s|^|$$name: |"; \
+	done
 
 endif

@@ -20,12 +20,12 @@ sdc = ["constraints/tile_1100mhz/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/tile_1100mhz/shift.sdc"]
 
-# the top keeps 559 ps of each 909 ps cycle outside the tile's pins
+# the top keeps 619 ps of each 909 ps cycle outside the tile's pins
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.559]
-output_ns = [0.0, 0.559]
+input_ns = [0.0, 0.619]
+output_ns = [0.0, 0.619]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -4,6 +4,10 @@ set stage $::env(FLOW_STAGE)
 source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
 
+# the sections below go by the level's top module, so that a grade's block of another name gets them too
+if {$design_top ni {tct_tile tct_cluster}} {
+  error "routed targets: no targets for $design_top"
+}
 set missed 0
 proc target {name met detail} {
   if {$met} {
@@ -212,7 +216,7 @@ proc worst_distance {pins direction stop} {
   return [list $worst $where]
 }
 
-if {$block_name eq "tile"} {
+if {$design_top eq "tct_tile"} {
   # read path: stages from the controller to the macro address, the macro, then to the array edge
   lassign [worst_distance [macro_pins fakeram_256x64 addr_in*] backward is_controller] address_stages address_pin
   lassign [worst_distance [macro_pins fakeram_256x64 rd_out*] forward is_array_edge] output_stages output_pin
@@ -236,7 +240,7 @@ if {$block_name eq "tile"} {
     of the top, [expr {$top_load_edges + $tile_load_edges}] in all"
 }
 
-if {$block_name eq "cluster"} {
+if {$design_top eq "tct_cluster"} {
   # load path of the top: register stages from the operand port to each tile's operand pins
   proc is_tile_pin {item} {
     lassign $item kind object
@@ -291,7 +295,7 @@ proc chain_step {net} {
 }
 
 # the top's chains run through the tiles, so only the tile's chains are traced here
-if {$block_name eq "tile"} {
+if {$design_top eq "tct_tile"} {
   set scan_total 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -333,7 +337,7 @@ if {$block_name eq "tile"} {
 }
 
 # functional setup slack at every macro input, slow corner, extracted wires
-if {$block_name eq "tile"} {
+if {$design_top eq "tct_tile"} {
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   if {[info exists ::env(FLOW_CHECK_TIMING_CASE)]} {

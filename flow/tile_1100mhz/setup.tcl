@@ -14,9 +14,12 @@ set cell_vts {R L SL}
 # derived from its synthesized area (floorplan.figures: 155.088 x 155.52 um)
 set core_size_um {155.088 155.52}
 
+# decaps stay RVT and LVT, since SLVT ones would only leak; rows next to SLVT cells need fillers of their own
+# flavour (DPL-0050), which hold no transistors
 set fill_cells {}
 foreach vt $cell_vts {
-  foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  set kinds [expr {$vt eq "SL" ? {FILLERxp5 FILLER} : {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}}]
+  foreach kind $kinds {
     lappend fill_cells ${kind}_ASAP7_75t_$vt
   }
 }
