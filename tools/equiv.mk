@@ -239,4 +239,61 @@ eco3-diff-selftest: eco3-sources
 	  || { echo "same: release 1.2's netlist did not prove equal to itself"; exit 1; }
 	$(call eco3_points_fails,same,$(EQUIV)/eco3_diff_same/report.json,$(ECO3_CHANGED_POINTS),not unequal)
 
+# The 1.1 GHz grade: each level's routed netlist with its spare cells against the grade's rtl, as tile-equiv-place
+# proves release 1.0's placed tile, the tile's proof guided by the stages of its synthesis. A paired proof against the
+# grade's synthesis ended without an answer on the tile: a register that feeds the next flop's scan input has a
+# reader that the synthesis lacks, which eqcheck's control rule refuses, and equiv.tcl turns that rule off only for
+# more than one clock. Registers are free against the rtl, so the spare flops, which nothing reads, are not compared:
+# spare_cells.py first holds every spare tied low with its outputs open, since the grade takes none.
+.PHONY: grade-tile-equiv grade-tile-equiv-selftest grade-cluster-equiv grade-cluster-equiv-selftest
+
+GRADE_TILE_EQUIV_NETLIST ?= build/tile_1100mhz/final/tct_tile.v
+GRADE_TILE_EQUIV_STAGES ?= build/tile_1100mhz/synth/stages
+GRADE_CLUSTER_EQUIV_NETLIST ?= build/cluster_1100mhz/final/tct_cluster.v
+GRADE_TILE_DESIGN := designs/tile_1100mhz.json
+GRADE_CLUSTER_DESIGN := designs/cluster_1100mhz.json
+
+grade-tile-equiv grade-tile-equiv-selftest grade-cluster-equiv grade-cluster-equiv-selftest: THREADS = 4
+
+# $(call grade_equiv,NAME,NETLIST,DESIGN,TOP,STAGES,BOXES); another target's reference netlist must not stand in for
+# the rtl
+define grade_equiv
+	@test -f $(2) || { echo "no $(2)"; exit 1; }
+	@mkdir -p $(EQUIV)
+	@python3 flow/check/spare_cells.py --netlist $(2) --top $(4) > $(EQUIV)/$(1).spares \
+	  || { cat $(EQUIV)/$(1).spares; exit 1; }
+	@cat $(EQUIV)/$(1).spares
+	@env -u EQUIV_REFERENCE $(EQUIV_RUN) $(3) $(2) $(EQUIV)/$(1) $(5) $(THREADS) $(6)
+endef
+
+# Two output bits with their drivers exchanged, which must end unequal (exit 1). A gate changed in a register's next
+# state leaves the free registers without a relation, and the proof ended without an answer (exit 2 after 556 s on
+# the grade's tile), which fails the check but shows no difference found.
+# $(call grade_equiv_selftest,NAME,NETLIST,DESIGN,STAGES,BOXES,PORT_A,PORT_B)
+define grade_equiv_selftest
+	@test -f $(2) || { echo "no $(2)"; exit 1; }
+	@mkdir -p $(EQUIV)
+	@python3 tests/cases/netlist/edit_netlist.py swap_ports $(2) $(EQUIV)/$(1)_swapped.v '$(strip $(6))' \
+	  '$(strip $(7))'
+	@status=0; env -u EQUIV_REFERENCE $(EQUIV_RUN) $(3) $(EQUIV)/$(1)_swapped.v $(EQUIV)/$(1)_swapped $(4) $(THREADS) \
+	  $(5) || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "$(1): the swapped netlist ended with exit $$status, not unequal"; exit 1; fi
+endef
+
+grade-tile-equiv: grade-sources
+	$(call grade_equiv,grade_tile_final,$(GRADE_TILE_EQUIV_NETLIST),$(GRADE_TILE_DESIGN),tct_tile,\
+	  $(GRADE_TILE_EQUIV_STAGES),)
+
+grade-tile-equiv-selftest: grade-sources
+	$(call grade_equiv_selftest,grade_tile_final,$(GRADE_TILE_EQUIV_NETLIST),$(GRADE_TILE_DESIGN),\
+	  $(GRADE_TILE_EQUIV_STAGES),,bist_fail[2],bist_fail[5])
+
+grade-cluster-equiv: grade-sources
+	$(call grade_equiv,grade_cluster_final,$(GRADE_CLUSTER_EQUIV_NETLIST),$(GRADE_CLUSTER_DESIGN),tct_cluster,none,\
+	  tct_tile)
+
+grade-cluster-equiv-selftest: grade-sources
+	$(call grade_equiv_selftest,grade_cluster_final,$(GRADE_CLUSTER_EQUIV_NETLIST),$(GRADE_CLUSTER_DESIGN),none,tct_tile,\
+	  res_data[0],res_data[1])
+
 .DEFAULT_GOAL := $(equiv_goal)
