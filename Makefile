@@ -308,6 +308,9 @@ include flow/eco3.mk
 include flow/eco3_bench.mk
 include flow/eco3_checks.mk
 include flow/grade.mk
+include flow/grade_edge.mk
+include flow/grade_handoff.mk
+include flow/grade_checks.mk
 
 include flow/check/checks.mk
 include tools/checks.mk

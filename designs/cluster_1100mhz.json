@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/cluster_eco3/src/model/tct_model_pkg.sv",
+  "model": "build/src_1100mhz/model/tct_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

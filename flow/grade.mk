@@ -11,8 +11,8 @@ GRADE_TILE := build/tile_$(GRADE)
 GRADE_CLUSTER := build/cluster_$(GRADE)
 GRADE_TILE_SDC := $(sort $(wildcard constraints/tile_$(GRADE)/*.sdc)) $(TILE_SDC)
 GRADE_CLUSTER_SDC := $(sort $(wildcard constraints/cluster_$(GRADE)/*.sdc)) $(CLUSTER_SDC)
-GRADE_TILE_SETTINGS := $(TILE_SETTINGS) $(sort $(wildcard flow/tile_$(GRADE)/*.tcl))
-GRADE_CLUSTER_SETTINGS := $(CLUSTER_SETTINGS) $(sort $(wildcard flow/cluster_$(GRADE)/*.tcl))
+GRADE_TILE_SETTINGS := $(TILE_SETTINGS) flow/tile_$(GRADE)/setup.tcl
+GRADE_CLUSTER_SETTINGS := $(CLUSTER_SETTINGS) flow/cluster_$(GRADE)/setup.tcl
 
 # each level keeps the thread count of its recorded runs
 build/tile_$(GRADE)/%: override THREADS = $(TILE_THREADS)
@@ -197,24 +197,51 @@ $(GRADE_CLUSTER)/spacing.odb: $(GRADE_CLUSTER)/spacing.stamp
 	$(call flow_stage,cluster_$(GRADE),spacing)
 	@cat $(GRADE_CLUSTER)/spacing.timing.rpt
 
-# the top's spare cells by release 1.2's plan, on the spaced top with its nets held
+# the top's spare cells by release 1.2's plan, on the spaced top with its nets held. The islands of each kind are
+# planned at 46 um, not 52: in G5 at 52 um, 89 cells of the top ended beyond 60 um of an XOR2 spare (63.6 um at
+# the farthest), and 46 and 81 beyond an AO22 and a scan flop spare.
+GRADE_SPARE_PLAN_KIT_DISTANCE := 46
+$(GRADE_CLUSTER)/eco2.stamp $(GRADE_CLUSTER)/eco2.odb: SPARE_PLAN_KIT_DISTANCE = $(GRADE_SPARE_PLAN_KIT_DISTANCE)
+
 grade-cluster-spares: $(GRADE_CLUSTER)/eco2.odb
 
 $(GRADE_CLUSTER)/eco2.stamp: $(GRADE_CLUSTER)/spacing.odb FORCE
 	$(call content_stamp,$(GRADE_CLUSTER)/spacing.odb $(GRADE_CLUSTER)/spacing.def $(GRADE_CLUSTER_VIEWS) $(FLOW_LIBRARY) \
-	  $(GRADE_CLUSTER_SETTINGS) flow/cluster/session.tcl $(GRADE_CLUSTER_SDC) $(ECO2_COMMON) flow/cluster/eco2_route.tcl \
-	  flow/cluster/eco2_final.tcl,$(SPARE_PLAN_DISTANCE) $(SPARE_PLAN_KIT_DISTANCE) $(SPARE_RATE))
+	  $(GRADE_CLUSTER_SETTINGS) flow/cluster/session.tcl $(GRADE_CLUSTER_SDC) $(ECO2_COMMON) flow/cluster_$(GRADE)/eco2.tcl \
+	  flow/cluster/eco2_route.tcl flow/cluster/eco2_final.tcl,$(SPARE_PLAN_DISTANCE) $(SPARE_PLAN_KIT_DISTANCE) $(SPARE_RATE))
 
 $(GRADE_CLUSTER)/eco2.odb: $(GRADE_CLUSTER)/eco2.stamp
 	$(call eco2_steps,$(GRADE_CLUSTER),cluster_$(GRADE),$(GRADE_CLUSTER)/spacing.odb,$(GRADE_CLUSTER)/spacing.def)
 
+# the last round on the top with its spares: nets near the slew limit on the coupled extraction, repaired alone
+.PHONY: grade-cluster-slew
+grade-cluster-slew: $(GRADE_CLUSTER)/slew.odb
+
+$(GRADE_CLUSTER)/eco2_coupled.stamp: $(GRADE_CLUSTER)/eco2.odb FORCE
+	$(call content_stamp,$(GRADE_CLUSTER)/eco2.def $(GRADE_CLUSTER_LEFS) $(PLATFORM)/setRC.tcl flow/cluster/coupled.tcl,)
+
+$(GRADE_CLUSTER)/eco2.coupled.spef: $(GRADE_CLUSTER)/eco2_coupled.stamp
+	FLOW_COUPLED_LEFS="$(GRADE_CLUSTER_LEFS)" FLOW_COUPLED_DEF=$(GRADE_CLUSTER)/eco2.def FLOW_COUPLED_RC=$(PLATFORM)/setRC.tcl \
+	  FLOW_COUPLED_RULES=$(PLATFORM)/rcx_patterns.rules FLOW_COUPLED_SPEF=$@.tmp \
+	  openroad -no_splash -exit -threads $(THREADS) flow/cluster/coupled.tcl > $(GRADE_CLUSTER)/eco2_coupled.log 2>&1 \
+	  || { tail -5 $(GRADE_CLUSTER)/eco2_coupled.log; exit 1; }
+	mv $@.tmp $@
+
+$(GRADE_CLUSTER)/slew.stamp: $(GRADE_CLUSTER)/eco2.coupled.spef FORCE
+	$(call content_stamp,$(GRADE_CLUSTER)/eco2.odb $(GRADE_CLUSTER)/eco2.coupled.spef $(GRADE_CLUSTER_VIEWS) \
+	  $(FLOW_LIBRARY) $(GRADE_CLUSTER_SETTINGS) flow/cluster/session.tcl flow/cluster_$(GRADE)/slew.tcl $(GRADE_CLUSTER_SDC),)
+
+$(GRADE_CLUSTER)/slew.odb: $(GRADE_CLUSTER)/slew.stamp
+	$(call flow_stage,cluster_$(GRADE),slew)
+	@cat $(GRADE_CLUSTER)/slew.timing.rpt
+
 # the top's layout: DEF, netlist, and the GDS with the grade tile's GDS in every instance
 grade-cluster-final: $(GRADE_CLUSTER)/final/tct_cluster.gds
 
-$(GRADE_CLUSTER)/final/tct_cluster.def: $(GRADE_CLUSTER)/eco2.odb
+$(GRADE_CLUSTER)/final/tct_cluster.def: $(GRADE_CLUSTER)/slew.odb
 	@mkdir -p $(GRADE_CLUSTER)/final
-	cp $(GRADE_CLUSTER)/eco2.def $@
-	cp $(GRADE_CLUSTER)/eco2.v $(GRADE_CLUSTER)/final/tct_cluster.v
+	cp $(GRADE_CLUSTER)/slew.def $@
+	cp $(GRADE_CLUSTER)/slew.v $(GRADE_CLUSTER)/final/tct_cluster.v
 
 $(GRADE_CLUSTER)/final/tct_cluster.gds: $(GRADE_CLUSTER)/final/tct_cluster.def $(GRADE_TILE)/final/tct_tile.gds flow/cluster/gds.py
 	klayout -zz -rd def_file=$(GRADE_CLUSTER)/final/tct_cluster.def -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
@@ -291,7 +318,7 @@ signoff-1100:
 	status=0; \
 	tests/landing.sh grade-tile-signoff $(GRADE_LAYOUT_CHECKS) grade-vt-share,grade-vt-share-selftest,grade-tile-targets,grade-tile-targets-selftest || status=1; \
 	tests/landing.sh grade-cluster-signoff || status=1; \
-	tests/landing.sh $(GRADE_RUN_CHECKS) || status=1; \
+	tests/landing.sh $(GRADE_RUN_CHECKS) grade-edge-skew,grade-edge-skew-selftest || status=1; \
 	exit $$status
 
 # The routed targets that sign-off does not measure (SLVT share, macro input slack at SS with the collars, read and

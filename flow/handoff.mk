@@ -37,6 +37,15 @@ HANDOFF_CLUSTER_FINAL := $(HANDOFF_CLUSTER_DB) $(HANDOFF_CLUSTER_FIGURES) $(HAND
   $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.v $(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.def \
   $(HANDOFF_CLUSTER_TILE_VIEWS)/tct_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLUSTER_TILE_VIEWS)/tct_tile_$(corner).lib)
 
+# the stage runner's block of each level, whose settings its sessions take, the abstracts that its parasitics are
+# extracted on, and the inputs of its views besides the final files; a grade of the release sets its own
+HANDOFF_TILE_BLOCK ?= tile
+HANDOFF_CLUSTER_BLOCK ?= cluster
+HANDOFF_TILE_LEFS ?= $(TILE_LEFS)
+HANDOFF_CLUSTER_LEFS ?= $(CLUSTER_LEFS)
+HANDOFF_TILE_INPUTS ?= flow/tile/views.tcl $(TILE_SETTINGS) $(TILE_SDC)
+HANDOFF_CLUSTER_INPUTS ?= flow/cluster/views.tcl $(CLUSTER_SETTINGS) flow/cluster/session.tcl $(CLUSTER_SDC)
+
 define handoff_need
 	@for file in $(1); do \
 	  [ -s $$file ] || { echo "fault: $$file is missing or empty"; exit 1; }; \
@@ -49,13 +58,12 @@ HANDOFF_SCRIPTS := flow/handoff.mk flow/handoff/layout.tcl flow/handoff/sdc.tcl 
 ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF)/stamps/tile.stamp: FORCE
 	$(call handoff_need,$(HANDOFF_TILE_FINAL))
-	$(call content_stamp,$(HANDOFF_TILE_FINAL) $(HANDOFF_SCRIPTS) flow/tile/views.tcl $(TILE_SETTINGS) $(TILE_SDC),)
+	$(call content_stamp,$(HANDOFF_TILE_FINAL) $(HANDOFF_SCRIPTS) $(HANDOFF_TILE_INPUTS),)
 endif
 
 $(HANDOFF)/stamps/cluster.stamp: FORCE
 	$(call handoff_need,$(HANDOFF_CLUSTER_FINAL))
-	$(call content_stamp,$(HANDOFF_CLUSTER_FINAL) $(HANDOFF_SCRIPTS) flow/cluster/views.tcl $(CLUSTER_SETTINGS) \
-	  flow/cluster/session.tcl $(CLUSTER_SDC),)
+	$(call content_stamp,$(HANDOFF_CLUSTER_FINAL) $(HANDOFF_SCRIPTS) $(HANDOFF_CLUSTER_INPUTS),)
 
 # parasitics of sign-off's kind, couplings kept (flow/cluster/coupled.tcl), from each level's final DEF; the
 # platform's rules hold a single process corner, so the fast file is the slow one. The top's DEF holds the tiles
@@ -74,14 +82,14 @@ ifeq ($(HANDOFF_TILE_READ_ONLY),)
 $(HANDOFF_TILE_SPEF) &: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TILE)
 	@rm -f $(HANDOFF_TILE_SPEF)
-	@$(call handoff_spef,$(HANDOFF_LOGS)/tile_spef.log,$(TILE_LEFS),$(HANDOFF_TILE_LAYOUT)/tct_tile.def,$(HANDOFF_TILE)/tct_tile_ss.spef)
+	@$(call handoff_spef,$(HANDOFF_LOGS)/tile_spef.log,$(HANDOFF_TILE_LEFS),$(HANDOFF_TILE_LAYOUT)/tct_tile.def,$(HANDOFF_TILE)/tct_tile_ss.spef)
 	cp $(HANDOFF_TILE)/tct_tile_ss.spef $(HANDOFF_TILE)/tct_tile_ff.spef
 endif
 
 $(HANDOFF_CLUSTER_SPEF) &: $(HANDOFF)/stamps/cluster.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CLUSTER)
 	@rm -f $(HANDOFF_CLUSTER_SPEF)
-	@$(call handoff_spef,$(HANDOFF_LOGS)/cluster_spef.log,$(CLUSTER_LEFS),$(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.def,$(HANDOFF_CLUSTER)/tct_cluster_ss.spef)
+	@$(call handoff_spef,$(HANDOFF_LOGS)/cluster_spef.log,$(HANDOFF_CLUSTER_LEFS),$(HANDOFF_CLUSTER_LAYOUT)/tct_cluster.def,$(HANDOFF_CLUSTER)/tct_cluster_ss.spef)
 	cp $(HANDOFF_CLUSTER)/tct_cluster_ss.spef $(HANDOFF_CLUSTER)/tct_cluster_ff.spef
 
 # the top's sessions open its final files from a folder of links, which gives them the parasitics above in place of
@@ -109,7 +117,7 @@ $(HANDOFF_TILE_VIEWS) &: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS)
 	@rm -f $(HANDOFF_TILE_VIEWS)
 	@for view in lef $(HANDOFF_CORNERS); do \
-	  FLOW_BLOCK=tile FLOW_STAGE=views FLOW_BUILD=$(HANDOFF_TILE_BUILD) FLOW_THREADS=$(THREADS) \
+	  FLOW_BLOCK=$(HANDOFF_TILE_BLOCK) FLOW_STAGE=views FLOW_BUILD=$(HANDOFF_TILE_BUILD) FLOW_THREADS=$(THREADS) \
 	    FLOW_VIEW_SOURCE=route FLOW_VIEW=$$view FLOW_VIEWS=$(HANDOFF_TILE) \
 	    $(call pnr_run,$(HANDOFF_LOGS)/tile_views_$$view.log,flow/lib/run.tcl) > /dev/null \
 	    || { tail -5 $(HANDOFF_LOGS)/tile_views_$$view.log; rm -f $(HANDOFF_TILE_VIEWS); exit 1; }; \
@@ -122,7 +130,7 @@ $(HANDOFF_CLUSTER_VIEWS) &: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER_SO
 	@mkdir -p $(HANDOFF_LOGS)
 	@rm -f $(HANDOFF_CLUSTER_VIEWS)
 	@for view in lef $(HANDOFF_CORNERS); do \
-	  FLOW_BLOCK=cluster FLOW_STAGE=views FLOW_BUILD=$(HANDOFF_CLUSTER_SOURCE) FLOW_THREADS=$(THREADS) FLOW_VIEW=$$view \
+	  FLOW_BLOCK=$(HANDOFF_CLUSTER_BLOCK) FLOW_STAGE=views FLOW_BUILD=$(HANDOFF_CLUSTER_SOURCE) FLOW_THREADS=$(THREADS) FLOW_VIEW=$$view \
 	    FLOW_VIEWS=$(HANDOFF_CLUSTER) $(call pnr_run,$(HANDOFF_LOGS)/cluster_views_$$view.log,flow/lib/run.tcl) > /dev/null \
 	    || { tail -5 $(HANDOFF_LOGS)/cluster_views_$$view.log; rm -f $(HANDOFF_CLUSTER_VIEWS); exit 1; }; \
 	  grep -h '^\(abstract\|timing view\)' $(HANDOFF_LOGS)/cluster_views_$$view.log | sed 's/^/cluster: /'; \
@@ -158,7 +166,7 @@ $(HANDOFF_CLUSTER)/tct_cluster.pg.v: $(HANDOFF)/stamps/cluster.stamp
 HANDOFF_TILE_SDC := $(foreach mode,$(HANDOFF_MODES) budget,$(HANDOFF_TILE)/tct_tile.$(mode).sdc)
 HANDOFF_CLUSTER_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CLUSTER)/tct_cluster.$(mode).sdc)
 
-# $(call handoff_sdc,LEVEL,BUILD,MODE,SDC)
+# $(call handoff_sdc,BLOCK,BUILD,MODE,SDC)
 handoff_sdc = FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(THREADS) HANDOFF_MODE=$(3) HANDOFF_SDC=$(4) \
   HANDOFF_WORK=$(HANDOFF_LOGS) $(call pnr_run,$(HANDOFF_LOGS)/$(1)_sdc_$(3).log,flow/handoff/sdc.tcl) > /dev/null \
   || { grep -m3 '^fault' $(HANDOFF_LOGS)/$(1)_sdc_$(3).log || tail -3 $(HANDOFF_LOGS)/$(1)_sdc_$(3).log; exit 1; }; \
@@ -169,7 +177,7 @@ $(HANDOFF_TILE_SDC) &: $(HANDOFF)/stamps/tile.stamp
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TILE)
 	@rm -f $(HANDOFF_TILE_SDC)
 	@for mode in $(HANDOFF_MODES) budget; do \
-	  $(call handoff_sdc,tile,$(HANDOFF_TILE_BUILD),$$mode,$(HANDOFF_TILE)/tct_tile.$$mode.sdc) || { rm -f $(HANDOFF_TILE_SDC); exit 1; }; \
+	  $(call handoff_sdc,$(HANDOFF_TILE_BLOCK),$(HANDOFF_TILE_BUILD),$$mode,$(HANDOFF_TILE)/tct_tile.$$mode.sdc) || { rm -f $(HANDOFF_TILE_SDC); exit 1; }; \
 	done
 endif
 
@@ -177,7 +185,7 @@ $(HANDOFF_CLUSTER_SDC) &: $(HANDOFF)/stamps/cluster.stamp $(HANDOFF_CLUSTER_SOUR
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CLUSTER)
 	@rm -f $(HANDOFF_CLUSTER_SDC)
 	@for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_sdc,cluster,$(HANDOFF_CLUSTER_SOURCE),$$mode,$(HANDOFF_CLUSTER)/tct_cluster.$$mode.sdc) \
+	  $(call handoff_sdc,$(HANDOFF_CLUSTER_BLOCK),$(HANDOFF_CLUSTER_SOURCE),$$mode,$(HANDOFF_CLUSTER)/tct_cluster.$$mode.sdc) \
 	    || { rm -f $(HANDOFF_CLUSTER_SDC); exit 1; }; \
 	done
 

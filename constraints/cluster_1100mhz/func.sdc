@@ -8,7 +8,7 @@ set test_port_delay 400
 # scan_en is held low here: the scan ports keep a small delay, as in release 1.3
 set scan_port_delay 100
 
-# functional mode, as constraints/cluster/func.sdc: the collars on the functional side, the test clock mux on
+# functional mode, as the release's: the collars on the functional side, the test clock mux on
 # pclk and the flops on their data inputs
 set_case_analysis 0 [get_ports {mbist_mode test_mode scan_en}]
 
@@ -16,11 +16,12 @@ set_case_analysis 0 [get_ports {mbist_mode test_mode scan_en}]
 source constraints/cluster/cluster.sdc
 source constraints/cluster/crossings.sdc
 
+set grade_bound 909
+
 # The release's files bound the reset wires and the clock crossings to one core cycle of 1,000 ps. The grade's
 # core cycle is 909 ps, so each bound is given again at it, on the same start and end points: a later
 # set_max_delay on the same points takes the place of the earlier one, which the grade's flow checks
 # (make grade-bounds) on every mode.
-set grade_bound 909
 set_max_delay $grade_bound -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $reset_clears
 set_max_delay $grade_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay $grade_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

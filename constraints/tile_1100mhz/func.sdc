@@ -2,7 +2,7 @@
 # release 1.3. Times in ps, loads in fF.
 set clock_period 909
 
-# functional mode, as constraints/tile/func.sdc: the collars on the functional side, the clock gates to their units and the flops on their data inputs
+# functional mode, as the release's: the collars on the functional side, the clock gates to their units and the flops on their data inputs
 set_case_analysis 0 [get_ports {mbist_mode test_mode scan_en}]
 
 # the tile's interface, as release 1.3

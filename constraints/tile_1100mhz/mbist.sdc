@@ -2,7 +2,7 @@
 # release 1.3. Times in ps, loads in fF.
 set clock_period 909
 
-# memory test mode, as constraints/tile/mbist.sdc: every collar on the bist side, at speed
+# memory test mode, as the release's: every collar on the bist side, at speed
 set_case_analysis 1 [get_ports mbist_mode]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 

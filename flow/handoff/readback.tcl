@@ -34,9 +34,10 @@ proc read_view {command file} {
   }
 }
 
-# technology and cells
+# technology and cells, of the thresholds in HANDOFF_VTS (R and L unless set)
+set vts [expr {[info exists ::env(HANDOFF_VTS)] && $::env(HANDOFF_VTS) ne "" ? $::env(HANDOFF_VTS) : {R L}}]
 read_view read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt $vts {
   read_view read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach lef $::env(HANDOFF_LEFS) {
@@ -75,7 +76,7 @@ if {$check eq "supplies"} {
 }
 
 set upper [string toupper $corner]
-foreach vt {RVT LVT} {
+foreach vt [lmap vt $vts {dict get {R RVT L LVT SL SLVT} $vt}] {
   foreach pattern {INVBUF_${vt}_${upper}_nldm_220122.lib.gz SIMPLE_${vt}_${upper}_nldm_211120.lib.gz
       AO_${vt}_${upper}_nldm_211120.lib.gz OA_${vt}_${upper}_nldm_211120.lib.gz SEQ_${vt}_${upper}_nldm_220123.lib} {
     read_view read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[subst $pattern]
@@ -147,9 +148,11 @@ if {$check eq "view"} {
     }
   }
 
-  # clocks at the ports that carry them, zero budgets elsewhere, one report
+  # clocks at the ports that carry them, the core clock at HANDOFF_CYCLE_PS (1000 unless set), zero budgets
+  # elsewhere, one report
+  set cycle [expr {[info exists ::env(HANDOFF_CYCLE_PS)] ? $::env(HANDOFF_CYCLE_PS) : 1000}]
   set clocks {}
-  foreach {name period} {clk 1000 pclk 10000} {
+  foreach {name period} [list clk $cycle pclk 10000] {
     if {[llength [get_ports -quiet $name]]} {
       create_clock -name $name -period $period [get_ports $name]
       lappend clocks [get_ports $name]

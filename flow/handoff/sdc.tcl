@@ -1,12 +1,15 @@
 # run in the router with FLOW_BLOCK, FLOW_BUILD, FLOW_THREADS, HANDOFF_MODE (func, mbist, shift or budget),
 # HANDOFF_SDC (the file written) and HANDOFF_WORK (its drafts and logs); HANDOFF_CONSTRAINTS replaces the mode's
-# files, HANDOFF_READBACK=1 only reads back
+# files, HANDOFF_READBACK=1 only reads back; HANDOFF_CYCLE_PS is the core cycle of the budget, 1000 unless set
 set block_name $::env(FLOW_BLOCK)
 set out $::env(HANDOFF_SDC)
 set work [expr {[info exists ::env(HANDOFF_WORK)] ? $::env(HANDOFF_WORK) : [file dirname $out]}]
 source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
-if {$block_name eq "cluster"} {
+
+# a grade's block (tile_1100mhz) is of the level that starts its name
+set level [lindex [split $block_name _] 0]
+if {$level eq "cluster"} {
   source flow/cluster/session.tcl
 }
 
@@ -249,7 +252,7 @@ proc config_tables {file kind} {
 
 # the level's libraries at the slow corner, the top's with the tile's view of it
 proc read_libraries {} {
-  if {$::block_name eq "cluster"} {
+  if {$::level eq "cluster"} {
     cluster_read_liberty SS
   } else {
     flow_read_liberty SS
@@ -278,7 +281,7 @@ if {[info exists ::env(HANDOFF_READBACK)] && $::env(HANDOFF_READBACK) eq "1"} {
   foreach lef [flow_lef_files] {
     read_lef $lef
   }
-  if {$block_name eq "cluster"} {
+  if {$level eq "cluster"} {
     read_lef $tile_lef
   }
   read_libraries
@@ -340,7 +343,7 @@ while {[llength $pending]} {
 
 # the final layout, its parasitics (the coupled extraction of sign-off's kind where the flow made one), then the
 # constraints, so that the ports' budgets count from the clock tree's mean arrival on those wires
-set final_stage [dict get {tile route cluster spacing} $block_name]
+set final_stage [dict get {tile route cluster spacing} $level]
 read_db $build_dir/$final_stage.odb
 read_libraries
 flow_set_rc
@@ -459,8 +462,19 @@ foreach item $items key $keys {
   lappend reasons $reason
   lappend orders $order
 }
+# an exception that a later one on the same points replaces (a grade's bound in place of the release's) is not
+# written, and needs not be
+proc replaced {at exceptions} {
+  set key [dict remove [dict get [lindex $exceptions $at] key] value]
+  foreach later [lrange $exceptions [expr {$at + 1}] end] {
+    if {[dict remove [dict get $later key] value] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
 for {set at 0} {$at < [llength $source_exceptions]} {incr at} {
-  if {$at ni $matched} {
+  if {$at ni $matched && ![replaced $at $source_exceptions]} {
     lappend faults "[flat_text [dict get [lindex $source_exceptions $at] text]] is missing from the written file"
   }
 }
@@ -496,10 +510,12 @@ foreach command {set_driving_cell set_load} {
   }
 }
 
-# the budget: every port's delays as the sign-off configuration gives them, of a cycle of 1 ns
+# the budget: every port's delays as the sign-off configuration gives them, of the core cycle
+set cycle [expr {[info exists ::env(HANDOFF_CYCLE_PS)] ? $::env(HANDOFF_CYCLE_PS) : 1000}]
+set outside 0
 if {$mode eq "budget"} {
-  if {abs($::clock_period - 1000.0) > 1e-3} {
-    lappend faults "budget: the clock period is not 1000 ps"
+  if {abs($::clock_period - $cycle) > 1e-3} {
+    lappend faults "budget: the clock period is not $cycle ps"
   }
   set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
   set delays {}
@@ -526,6 +542,9 @@ if {$mode eq "budget"} {
       continue
     }
     foreach limit {min max} ns $budget {
+      if {$limit eq "max"} {
+        set outside [expr {max($outside, 1000.0 * $ns)}]
+      }
       if {![dict exists $delays $side,$name,$limit] ||
           abs([dict get $delays $side,$name,$limit] - 1000.0 * $ns) > 1e-3} {
         lappend faults "budget: $side port $name has no $limit delay of [expr {1000.0 * $ns}] ps"
@@ -589,7 +608,8 @@ foreach item $items reason $reasons {
   if {$kind eq "command" && [first_word $text] eq "current_design"} {
     lappend lines "set_units -time ps -capacitance fF"
     if {$mode eq "budget"} {
-      lappend lines "# port budget of the closed tile: 650 ps of each 1 ns cycle lie outside its pins"
+      set cycle_text [expr {$cycle % 1000 == 0 ? "[expr {$cycle / 1000}] ns" : "$cycle ps"}]
+      lappend lines "# port budget of the closed tile: [format %g $outside] ps of each $cycle_text cycle lie outside its pins"
     }
   }
 }
