@@ -201,7 +201,7 @@ $(GRADE_CLUSTER)/spacing.odb: $(GRADE_CLUSTER)/spacing.stamp
 # planned at 46 um, not 52: in G5 at 52 um, 89 cells of the top ended beyond 60 um of an XOR2 spare (63.6 um at
 # the farthest), and 46 and 81 beyond an AO22 and a scan flop spare.
 GRADE_SPARE_PLAN_KIT_DISTANCE := 46
-$(GRADE_CLUSTER)/eco2.stamp $(GRADE_CLUSTER)/eco2.odb: SPARE_PLAN_KIT_DISTANCE = $(GRADE_SPARE_PLAN_KIT_DISTANCE)
+$(GRADE_CLUSTER)/eco2.stamp $(GRADE_CLUSTER)/eco2.odb: private SPARE_PLAN_KIT_DISTANCE = $(GRADE_SPARE_PLAN_KIT_DISTANCE)
 
 grade-cluster-spares: $(GRADE_CLUSTER)/eco2.odb
 
@@ -318,7 +318,7 @@ signoff-1100:
 	status=0; \
 	tests/landing.sh grade-tile-signoff $(GRADE_LAYOUT_CHECKS) grade-vt-share,grade-vt-share-selftest,grade-tile-targets,grade-tile-targets-selftest || status=1; \
 	tests/landing.sh grade-cluster-signoff || status=1; \
-	tests/landing.sh $(GRADE_RUN_CHECKS) grade-edge-skew,grade-edge-skew-selftest || status=1; \
+	tests/landing.sh $(GRADE_RUN_CHECKS) grade-edge-skew,grade-edge-skew-selftest handoff-1100,handoff-1100-selftest || status=1; \
 	exit $$status
 
 # The routed targets that sign-off does not measure (SLVT share, macro input slack at SS with the collars, read and
