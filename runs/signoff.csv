@@ -18,6 +18,25 @@ cluster,step_cycles_at_four_columns,8217
 cluster,synth_cells,15103
 cluster,timed_endpoints,45349
 cluster,wire_length_um,1.40071e+06
+cluster_1100mhz,bench_array_columns,4
+cluster_1100mhz,bench_mbist_cycles,2689
+cluster_1100mhz,bench_steady_end_ns,39435
+cluster_1100mhz,bench_steady_start_ns,17027
+cluster_1100mhz,bench_step_cycles,8217
+cluster_1100mhz,cell_area_um2,5169.03
+cluster_1100mhz,core_area_um2,299077
+cluster_1100mhz,die_area_um2,303823
+cluster_1100mhz,excepted_endpoints,516
+cluster_1100mhz,exceptions,18
+cluster_1100mhz,hold_slack_ns,0.003416
+cluster_1100mhz,max_delays_ns,0.909
+cluster_1100mhz,period_ns,0.909
+cluster_1100mhz,power_mw,814.729
+cluster_1100mhz,setup_slack_ns,0.014168
+cluster_1100mhz,step_cycles_at_four_columns,8217
+cluster_1100mhz,synth_cells,15294
+cluster_1100mhz,timed_endpoints,45366
+cluster_1100mhz,wire_length_um,1.36996e+06
 cluster_eco1,bench_array_columns,4
 cluster_eco1,bench_mbist_cycles,2729
 cluster_eco1,bench_steady_end_ns,43371
@@ -93,18 +112,18 @@ tile,wire_length_um,271671
 tile_1100mhz,bench_steady_end_ns,37605
 tile_1100mhz,bench_steady_start_ns,15198
 tile_1100mhz,bench_step_cycles,8217
-tile_1100mhz,cell_area_um2,4640.9
+tile_1100mhz,cell_area_um2,4673.11
 tile_1100mhz,core_area_um2,24119.3
 tile_1100mhz,die_area_um2,25479.8
 tile_1100mhz,excepted_endpoints,0
 tile_1100mhz,exceptions,5
-tile_1100mhz,hold_slack_ns,0.0086
+tile_1100mhz,hold_slack_ns,0.010952
 tile_1100mhz,period_ns,0.909
-tile_1100mhz,power_mw,98.3563
-tile_1100mhz,setup_slack_ns,0.033918
-tile_1100mhz,synth_cells,25193
+tile_1100mhz,power_mw,98.7619
+tile_1100mhz,setup_slack_ns,0.038985
+tile_1100mhz,synth_cells,25406
 tile_1100mhz,timed_endpoints,38243
-tile_1100mhz,wire_length_um,271233
+tile_1100mhz,wire_length_um,274829
 tile_eco2,bench_steady_end_ns,41370
 tile_eco2,bench_steady_start_ns,16719
 tile_eco2,bench_step_cycles,8217
