@@ -12,7 +12,9 @@ was a first draft, which then took the fixes. DR-28 to DR-32 come from a
 review of release 1.2's spare-cell plan and scan change against the
 requirements and release 1.1's change, made on the plan's text before the
 recorded layouts. DR-33 to DR-37 come from a review of release 1.3's plan
-against its RTL and its trial layout E1. Runs named here are runs of the
+against its RTL and its trial layout E1. DR-38 to DR-42 come from a review of
+the 1.1 GHz grade's plan against the requirements, the specification and
+release 1.3's records, worked on the grade's first layout G1. Runs named here are runs of the
 cluster testbench unless they are marked as tile runs. Every named testbench
 run of releases 1.0 to 1.2 passes at the latest functional sign-off of its
 level. The checks of release 1.3 named in DR-22 and DR-33 to DR-37 pass in
@@ -444,3 +446,82 @@ the release run R5. A check marked planned does not exist yet.
      - fixed
      - the goals check of ``cluster_eco3``'s sign-off (nets rerouted at
        most 33)
+   * - DR-38
+     - The grade's limit on the top's clock arrival from the reset ports was
+       derived from the mean arrival with no derate, and the specification
+       gave two figures (750 and 780 ps). The ports' 100 ps count from the
+       late arrival at the reference register (729.4 ps for a mean of
+       683.8 ps in G1), so zero slack falls at a mean of about 751 ps and
+       780 ps fails by about 31 ps.
+     - serious
+     - The limit is derived once from the late arrival, 1.067 times the
+       mean, with 30 ps of wire and 30 ps in hand: a mean of at most about
+       700 ps at SS on extracted wires. The specification states that the
+       flow's clock stage reads the tree later and may show a miss that
+       routing clears.
+     - fixed (document)
+     - the recovery and bound items of the slack check in
+       ``cluster_1100mhz``'s sign-off (the bound at 909 ps), and
+       ``make grade-bounds`` (the bound is 909 ps in every mode)
+   * - DR-39
+     - The tile kept release 1.3's 350 ps at its pins and the top 559 ps,
+       but the top's paths across a tile edge took 589 ps at SS in G1
+       (``u_broadcast.column_data[534]`` to ``g_tile[2]`` ``op_data[22]``)
+       and 588 ps (``res_data[47]`` of ``g_tile[7]`` to a column head's
+       ``land_data``). They met only because the tile's own port paths left
+       114 to 133 ps of their 350 unused, so a tile that used its budget
+       would break them.
+     - serious
+     - The cycle is split anew at the tile's pins: the tile keeps 290 ps
+       (its port paths used at most 263 ps in G1) and the top 619 ps. The
+       grade's tile constraints give each port's maximum delay again, and
+       the tile's sign-off configuration takes 619 ps outside.
+     - fixed
+     - the tile's sign-off ``tile_1100mhz`` on G5 against 290 ps inside,
+       and the top's sign-off ``cluster_1100mhz`` with the tile's views
+   * - DR-40
+     - The specification said that registers on both sides of a tile edge
+       see the clock within 30 ps, but the tree is balanced with the tile's
+       SS insertion only, and the tile's tree scales from SS to FF by 0.58
+       against the top's 0.66. In G1 the tile's registers less the top's
+       were +38.6 ps for T3 at SS and −33.5 ps for T5 at FF, and no check
+       read the figure.
+     - moderate
+     - The specification states the scaling and that the 30 ps is read at
+       both corners. ``make grade-edge-skew`` reads the difference of each
+       tile at SS and FF and fails over 30 ps.
+     - fixed; in G5 every tile is within 30 ps (largest −27.6 ps, T3 at
+       FF)
+     - ``make grade-edge-skew`` and its self-test
+   * - DR-41
+     - The Vt plan said that port buffers stay out of SLVT, but 14 port
+       buffers and 3 hold buffers were SLVT in G1, and the fill put 974
+       SLVT fill cells in the tile and 9,785 in the top (6,493 of them
+       ``DECAPx10``), whose leakage no model counts. The plan's leakage ratio
+       (SLVT ten times RVT) was wrong: at TT a ``BUFx2`` leaks 136 pW in RVT
+       and 13,615 pW in SLVT.
+     - moderate
+     - The plan allows SLVT in any combinational cell that repair swaps,
+       port and hold buffers included, and keeps flops, clock gates, clock
+       buffers, spares and decaps out of it. Decaps are RVT and LVT only;
+       SLVT fillers, which hold no transistors, stay because the detailed
+       placer needs them next to SLVT cells (DPL-0050). The ratios and the
+       leakage of both levels are taken from the kit's Liberty and from
+       sign-off's power check.
+     - fixed
+     - ``make grade-vt-share`` (share and barred kinds) and its self-test
+       with an SLVT spare
+   * - DR-42
+     - The macro input target (50 ps of setup slack at SS with the collars)
+       was checked for release 1.3's tile by the routed targets, but no
+       target of the grade ran that check, and the check skips its macro
+       section for any block not named ``tile``.
+     - moderate
+     - The routed targets go by the level's top module and stop on an
+       unknown one, and ``make grade-tile-targets`` runs them on the grade's
+       tile with its spares (SLVT share, macro input slack at SS, read and
+       load stages, chains), in the grade's sign-off target.
+     - fixed
+     - ``make grade-tile-targets`` and its self-test (the release's five
+       cases and an unchained flop)
+

@@ -154,6 +154,43 @@ other figures of the top in these notes are those of the releases before.
 The tile's GDS is the same file within one build; a GDS streamed again
 differs only in the write time in its header.
 
+1.1 GHz grade
+=============
+
+Release 1.4 is a speed grade of release 1.3: the same function, laid out
+anew at both levels with ``clk`` at 909 ps (1.1 GHz). It drops into the
+die's floorplan in place of release 1.3. What changes for the chip team:
+
+* The cluster keeps release 1.3's L outline, its port names, sides and
+  positions to the database unit, and the M8 and M9 mesh with its bump
+  sites. The tile keeps its outline and pins. Every layer of both levels is
+  new, so every mask changes.
+* ``clk`` runs at 909 ps in the func and mbist modes. Scan shift stays at
+  5 ns, ``pclk`` at 10 ns, and the router ports keep their 400 ps in and out,
+  counted as before from the cluster's mean clock arrival. The resets'
+  bound and the crossings are one core cycle, 909 ps. The tile's pins are
+  split 290 ps inside and 619 ps outside, which matters only to a team that
+  times the tile alone.
+* The cluster draws 814.7 mW at the testbench's workload (sign-off's
+  power check, each tile at its own 98.8 mW), about 1.16 A at 0.70 V, against
+  739.8 mW and 1.06 A for release 1.3. On the 140 ``VDD`` bumps that is
+  about 8.3 mA a bump on average. The static drop stays within the same
+  shares (see Power) on the same 16 µm pads.
+* The grade has its own Liberty views, SDC and netlists. ``make
+  handoff-1100`` writes them into ``build/handoff_1100mhz/`` in the layout
+  of release 1.3's hand-off, and ``make handoff`` keeps writing release 1.3's.
+  The grade's views are the only ones timed at 909 ps. Release 1.3's views
+  hold at 1.0 GHz only.
+* SLVT cells stand in both levels (2.3% of the tile's cells and 7.8% of the
+  top's in G5), in paths that repair swapped, so the cluster leaks more at
+  every corner. Flops, clock buffers, spares and decaps stay RVT and LVT.
+* The spares follow release 1.2's plan in the new layouts, so their names
+  and places differ from release 1.3's. The spare lists of the grade's
+  hand-off give them. Release 1.1's three registers are on the top's scan
+  chains, and the chains keep their count, ports and limits.
+
+The grade's figures are those of ``runs/release_1_4.rst``.
+
 Hand-off views
 ==============
 

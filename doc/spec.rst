@@ -1515,3 +1515,163 @@ too. Trial E3 routed 19 nets, 2 of them released.
      - at most 33
      - The 17 nets of the plan and at most 16 released held nets, as in
        the table above.
+
+1.1 GHz grade
+=============
+
+Release 1.4 is a speed grade of release 1.3: the same function (``rtl/``
+with ``eco/rtl.patch`` and ``eco/rtl3.patch``, ID version 0x03) laid out
+anew at both levels with ``clk`` at 909 ps in the func and mbist modes. The
+cluster keeps release 1.3's L outline, its ports to the database unit, and
+the M8 and M9 mesh with its bump sites, so the grade drops into the die's
+floorplan unchanged. The tile keeps its outline (159.408 x 159.84 µm) and
+its pins, both placed from tables of release 1.3's layouts (see Layout).
+Scan shift stays at 5 ns, ``pclk`` at 10 ns, and every other target of this
+specification holds at the grade, with the macros' power limits scaled with
+the clock to 4.4 and 7.7 mW.
+
+No RTL change is made for the grade. Its layouts are built by the
+project's stages with the grade's settings (``flow/tile_1100mhz/setup.tcl``
+and ``flow/cluster_1100mhz/setup.tcl``) and constraints
+(``constraints/tile_1100mhz``, ``constraints/cluster_1100mhz``), from the
+patched RTL synthesized at 909 ps. Runs G1 to G5 are the grade's layouts
+(``runs/release_1_4.rst``), G5 the released one.
+
+Cycle budget
+------------
+
+The 909 ps cycle is spent at each boundary as follows. Every budget counts
+from the clock arrival at a reference register of its own level that stands
+at the mean arrival, as in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Outside
+     - Inside
+     - Derivation
+   * - Router ports (``op_*``, ``res_*``)
+     - 400 ps in and out
+     - 509 ps
+     - Fixed by the die. The inside holds the port registers at the pins
+       and the fanout of ``res_ready`` and ``op_valid`` to the collector's
+       and router's enables, the top's worst paths in G1.
+   * - Tile ports
+     - Top keeps 619 ps
+     - Tile keeps 290 ps
+     - The tile has a register at every pin, and in G1 its port paths used
+       at most 263 ps (``bist_fail``). The top's paths across a tile edge
+       are longer: from ``u_broadcast.column_data`` to a tile's
+       ``op_data`` they took 589 ps at SS in G1, through seven cells, and
+       from a tile's ``res_data`` to a column head's ``land_data`` 588 ps
+       with setup. Release 1.3's split (350 and 650 ps at 1.0 GHz) would
+       leave the top 559 ps, so the grade splits the cycle anew at 290 and
+       619 ps, which leaves each side about 30 ps over what G1 needed. The
+       grade's tile constraints give each port's maximum delay again on
+       the same ports.
+   * - APB ports
+     - 4 ns of ``pclk``
+     - 6 ns
+     - Unchanged, since ``pclk`` is unchanged.
+   * - Test ports (shift)
+     - 2.75 ns
+     - 2.25 ns
+     - Unchanged, since shift runs at 5 ns.
+   * - Reset ports and clock crossings
+     - Bound of one core cycle, 909 ps
+     - Synchronizer clear pins
+     - The release's 1,000 ps bounds are given again at 909 ps on the same
+       points in each mode file of the grade. The reset ports' budget sets
+       a limit on the top's clock arrival (see Clock plan).
+   * - Macro inputs
+     - 50 ps of setup slack at SS with the collars
+     - Register, collar, pin
+     - Unchanged. The read latency is fixed by the array's operand
+       schedule, so no stage is added on a macro path.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT and LVT cells, as in release 1.3. The layout's repair
+may use SLVT too: ``repair_timing`` swaps a combinational cell on a failing
+path, port and hold buffers included, to its SLVT twin where that is cheaper
+than sizing or buffering. Flops, clock gates, the clock tree's buffers,
+spares and decaps are kept out of SLVT, and ``make grade-vt-share`` fails on
+any of them in SLVT and on a share over the specification's 32% of cells.
+Rows next to SLVT cells take SLVT fillers, which hold no transistors. The
+share comes out low because few paths miss 909 ps: G5's tile has 2.3%
+SLVT cells and its top 7.8%.
+
+At TT a ``BUFx2`` leaks 136 pW in RVT, 1,342 pW in LVT and 13,615 pW in SLVT,
+so an SLVT cell leaks about 10 times its LVT twin and 100 times its RVT one.
+Sign-off's power check reads the tile's leakage at TT as 1.297 mW in release
+1.3 and 1.302 mW in G5, most of it the SRAMs', and the top's own as
+0.015 mW and 0.038 mW.
+
+A tree of SLVT buffers was tried at both levels (G2) and in the tile alone
+(G3). The tile's tree came 27 ps earlier, but the top's tree, which is
+built against the tile's timing view, reached its registers 13 to 39 ps
+later and the reset bound failed by up to 43 ps at the clock stage. The
+trees therefore stay LVT.
+
+Clock plan
+----------
+
+The tile's tree is built from its ``clk`` pin with a ``BUFx12`` root and
+``BUFx4`` to ``BUFx12`` LVT buffers at a skew limit of 30 ps. In G5 it reaches
+the tile's registers at a mean of 231.6 ps at SS and 137.3 ps at FF, with
+19.1 ps of skew, and the macro clock pins are balanced with the flops.
+
+The top's tree starts at ``clk`` on the notch's inner corner. A tile's clock
+pin is a sink whose insertion delay is the tile's own, read from its timing
+view at SS, so the top's tree reaches each tile's pin earlier than the top's
+own registers by that delay. The tree is built of ``BUFx8`` to ``BUFx24``
+LVT cells at steps of 120 µm, priced on M7. Its longest branch runs to T0's
+pin at the south-west corner, about 650 µm from the root, of which about
+300 µm run west along the south margin on M4 and M6.
+
+The reset ports limit the top's clock arrival. Their 100 ps input budget
+counts from the late clock arrival at the reference register, about 1.067
+times its mean arrival with the 5% derates, and their bound to the
+synchronizers' clear pins is one cycle without clock latency. With about
+30 ps from the port to a clear pin and 30 ps kept in hand,
+
+   1.067 x mean arrival + 100 + 30 + 30 ≤ 909 ps,
+
+so the top's registers must see the clock at a mean of at most about 700 ps
+at SS on extracted wires. The flow's clock stage reads the tree 50 to 85 ps
+later than extraction does, so the bound can fail there and close once the
+routes are extracted (G1 read −6.6 ps at the clock stage and +71.7 ps at
+sign-off). In G5 sign-off reads the top's mean arrival as 689.4 ps at SS.
+
+Registers on both sides of a tile edge should see the clock within 30 ps.
+The tree is balanced with the tile's SS insertion, and the tile's tree scales
+from SS to FF by 0.58 while the top's scales by 0.66, so each tile's
+registers move 8 to 21 ps earlier against the top's at FF. ``make
+grade-edge-skew`` reads the difference for each tile at SS and FF.
+
+Hold
+----
+
+Hold is repaired at FF and SS in every mode from the clock stage on, with a
+margin of 10 ps at the tile and 5 ps in the top's last round. SLVT cells are
+the fastest at FF, so the grade takes them only by setup repair, ahead of
+each hold repair, and a swap that breaks hold is padded in the same stage.
+G5's tile holds 1,638 hold buffers (1,490 in release 1.3) and its top
+3,666 (1,721). Where the top's extra hold buffers stand was not analysed
+by stage.
+
+Layout
+------
+
+The tile's floorplan takes release 1.0's core size, which release 1.3 keeps,
+in place of the size from the synthesized area, and both levels place their
+signal pins from tables (``flow/tile_1100mhz/pins.txt``,
+``flow/cluster_1100mhz/pins.txt``) written by ``flow/grade/pin_table.py``
+from release 1.3's routed layouts (``make grade-pin-tables``). Spare cells are
+placed on each routed level by release 1.2's stages and plan, so that every
+cell has a spare within 30 µm and every kind of the kit within 60 µm.
+Release 1.1's three registers of the top are scan flops from the floorplan on
+and are stitched with the rest, so the 52 chains keep their count and
+limits.
