@@ -267,13 +267,17 @@ grade-pin-tables: $(TILE)/final/tct_tile.def $(ECO3)/final/tct_cluster.def
 
 SLVT_CEILING := 32
 
-grade-vt-share: $(GRADE_TILE)/final/tct_tile.def $(GRADE_CLUSTER)/final/tct_cluster.def
+# these read the final layouts as they stand, so that lanes beside them never start a stage
+grade-vt-share:
+	$(call need_file,$(GRADE_TILE)/final/tct_tile.def)
+	$(call need_file,$(GRADE_CLUSTER)/final/tct_cluster.def)
 	@python3 flow/grade/vt_share.py $(GRADE_TILE)/final/tct_tile.def $(SLVT_CEILING) > $(GRADE_TILE)/vt_share.txt; \
 	  status=$$?; sed 's/^/tile: /' $(GRADE_TILE)/vt_share.txt; exit $$status
 	@python3 flow/grade/vt_share.py $(GRADE_CLUSTER)/final/tct_cluster.def $(SLVT_CEILING) > $(GRADE_CLUSTER)/vt_share.txt; \
 	  status=$$?; sed 's/^/top: /' $(GRADE_CLUSTER)/vt_share.txt; exit $$status
 
-grade-vt-share-selftest: $(GRADE_TILE)/final/tct_tile.def
+grade-vt-share-selftest:
+	$(call need_file,$(GRADE_TILE)/final/tct_tile.def)
 	@if python3 flow/grade/vt_share.py $(GRADE_TILE)/final/tct_tile.def 1 > $(GRADE_TILE)/vt_selftest.log; then \
 	  echo "SLVT ceiling of 1%: passed"; exit 1; fi
 	@grep '^fault' $(GRADE_TILE)/vt_selftest.log | sed 's/^/SLVT ceiling of 1%: /'
@@ -332,14 +336,14 @@ GRADE_ROUTED_CASES = $(ROUTED_CASES) tests/cases/eco2_checks/unused_flop.tcl
 
 define grade_routed_sources
 	$(call need_file,$(GRADE_TILE)/eco2.odb)
-	$(call need_file,$(GRADE_CLUSTER)/eco2.odb)
+	$(call need_file,$(GRADE_CLUSTER)/slew.odb)
 	$(call need_file,$(GRADE_TILE)/final/tct_tile.v)
 	$(call need_file,$(GRADE_TILE_VIEWS)/tct_tile.lef)
 	@mkdir -p $(GRADE_ROUTED)/tile_source $(GRADE_ROUTED)/top_source
 	@ln -sfn $(abspath $(GRADE_TILE)/eco2.odb) $(GRADE_ROUTED)/tile_source/route.odb
 	@ln -sfn $(abspath $(GRADE_TILE)/floorplan.figures) $(GRADE_ROUTED)/tile_source/floorplan.figures
 	@ln -sfn $(abspath $(GRADE_TILE)/scan_chains.txt) $(GRADE_ROUTED)/tile_source/scan_chains.txt
-	@ln -sfn $(abspath $(GRADE_CLUSTER)/eco2.odb) $(GRADE_ROUTED)/top_source/place.odb
+	@ln -sfn $(abspath $(GRADE_CLUSTER)/slew.odb) $(GRADE_ROUTED)/top_source/place.odb
 	@ln -sfn $(abspath $(GRADE_TILE_VIEWS)) $(GRADE_ROUTED)/top_source/tile
 	@python3 flow/check/spare_cells.py --netlist $(GRADE_TILE)/final/tct_tile.v --top tct_tile > $(GRADE_ROUTED)/tile.spares \
 	  || { cat $(GRADE_ROUTED)/tile.spares; exit 1; }
