@@ -560,3 +560,47 @@ their report.json.
      - no judged marker
      -
      - :doc:`drc_draws`
+   * - G1
+     - 5d21391
+     - both, 1.1 GHz grade
+     - both levels anew at 909 ps; partial run of the top (``--only slack,electrical``) and the tile's whole run (SIGNOFF PASS but for the record)
+     - +33.9 / +12.2
+     - 0
+     - +8.6 / +5.7
+     - 0
+     - not run at the top
+     - 54.6% / not run
+     - :doc:`release_1_4`
+   * - G2, G3
+     - (settings not kept)
+     - both, 1.1 GHz grade
+     - SLVT clock trees at both levels and at the tile alone, stopped at routing: the top's tree came later and the reset bound failed by 19.1 and 43.5 ps at the clock stage
+     - −19.1 / −43.5 (clock stage)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1_4`
+   * - G5
+     - 5a90ac2
+     - both, 1.1 GHz grade
+     - the review's fixes (tile's pins at 290 ps, decaps out of SLVT, slew round, islands at 46 µm at the top); whole runs ``tile_1100mhz`` and ``cluster_1100mhz`` with ``--record``: SIGNOFF PASS, 28 and 29 checks
+     - +39.0 / +14.2
+     - 0
+     - +11.0 / +3.4
+     - 0
+     - DRC, LVS, routing pass; IR 0.42% / 1.89%
+     - 54.7% / 70.0%
+     - :doc:`release_1_4`
+   * - L6
+     - c860660
+     - both, releases 1.0 to 1.3
+     - the layouts of releases 1.0 to 1.3 from a clean clone (``make tile-final`` to ``eco3-final``): DEFs 003d234f, bed25295, 4cd6fa16, 2d6c5b94, 3df2c34a and 93721736, the same as R5's
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1_4`

@@ -4,8 +4,14 @@ The tensor-contraction cluster of a quantum-circuit simulation accelerator. Eigh
 C += A·B on a 32×32 block of complex block-floating-point values, 64 deep per step, from operands and commands
 that arrive on one 256-bit operand stream. The top routes commands, broadcasts operand lines, merges the
 tiles' results onto one 256-bit result port, holds the APB registers and runs March C- on all 80 SRAM macros.
-The design is written in SystemVerilog and implemented on ASAP7 at 1.0 GHz. The RTL is frozen at commit
+The design is written in SystemVerilog and implemented on ASAP7 at 1.0 GHz, and as a second speed grade at 1.1 GHz. The RTL is frozen at commit
 ecf9401, and releases 1.1 and 1.3 change it only through the patches in `eco/`.
+
+**Release 1.4 is the 1.1 GHz speed grade of release 1.3** (tag `v1.4`): the same function and RTL, laid out anew
+at both levels with `clk` at 909 ps, in release 1.3's outlines, pins and ports, so that it drops into the die's
+floorplan unchanged (`doc/spec.rst`, section 1.1 GHz grade; `doc/integration.rst`, section 1.1 GHz grade).
+`make signoff-1100` builds both levels from the RTL, signs them off with the release bars and runs the project's own
+checks on them. Its record is `runs/release_1_4.rst`, and its targets and results stand in the first table below.
 
 **Release 1.3 is commit 1be4def** (tag `v1.3`). The MBIST controller now decides on the router's synchronized
 `mbist_mode`, so both act on an edge of the pin in the same cycle; a start written with no run in progress clears
@@ -38,7 +44,41 @@ span of its own. Releases 1.1 to 1.3 leave this picture as it is apart from thei
 `doc/images/cluster_eco2_islands.png` and `doc/images/tile_eco2_islands.png` the spares of release 1.2 with each
 island's reach, and `doc/images/cluster_eco3_change.png` release 1.3's six spares and 19 nets. A picture of the routed tile is `doc/images/tile_routed.png`.
 
-## Targets and results
+## 1.1 GHz grade: targets and results
+
+Release 1.3's figures are those of its release run R5, the grade's those of layout G5 and its whole sign-off runs
+(`runs/release_1_4.rst`), which the clean run R6 of `make signoff-1100` repeats. SS is 0.63 V and 100 °C with 5% OCV
+and 30 ps of setup uncertainty; hold is also timed at FF with 8 ps.
+
+| target | limit at the grade | release 1.3 (1.0 GHz) | 1.1 GHz grade | run |
+|---|---|---|---|---|
+| tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks | **PASS**, 28 checks | G5, R6 |
+| top sign-off | SIGNOFF PASS, release bars | PASS, 30 checks | **PASS**, 29 checks | G5, R6 |
+| core clock, tile | 909 ps at SS | +52.9 ps at 1,000 ps | setup +39.0 ps in every mode | G5 |
+| hold, tile | ≥ 0 at SS and FF | +10.0 ps | +11.0 ps at FF | G5 |
+| core clock, top | 909 ps at SS | +11.2 ps at 1,000 ps | setup +14.2 ps in every mode | G5 |
+| hold, top | ≥ 0 at SS and FF | +7.2 ps | +3.4 ps at FF | G5 |
+| flat timing, both levels | met, every mode, SS and FF | +10.9 / +7.0 ps | setup +10.1 ps (SS), hold +3.8 ps (FF) | `make grade-flat-timing`, G5 |
+| capture hold | ≥ 0 | +7.6 ps | +3.9 ps, crossings +49.0 ps | `make grade-capture-hold`, G5 |
+| skew across tile edges | within 30 ps at SS and FF | not read | −18.3 to +16.2 ps (SS), −27.6 to +8.1 ps (FF) | `make grade-edge-skew`, G5 |
+| top clock arrival | mean at most about 700 ps at SS (reset bound) | 640.7 ps | 689.4 ps; reset bound +67.1 ps | G5 |
+| tile clock | insertion, skew | 242.4 ps, 20.3 ps | 231.6 ps, 19.1 ps | G5 |
+| SLVT share | ≤ 32% of cells | 0% / 0% | tile 2.3%, top 7.8%; no flop, clock buffer, spare or decap in SLVT | `make grade-vt-share`, G5 |
+| outline and ports | release 1.3's | — | tile 159.408 × 159.84 µm and its 438 pins, top's L and its 721 ports, to the database unit | `make grade-pins`, G5 |
+| macro input setup slack | ≥ 50 ps at SS, collars in | 358.6 ps | 264.9 ps | `make grade-tile-targets`, G5 |
+| read address to array edge, port to bank write | ≤ 5 and ≤ 6 cycles | 5, 5 | 5, 5 | `make grade-tile-targets`, G5 |
+| scan chains | 6 a tile, 4 at the top, ≤ 1,600 flops | longest 1,572 | 52 chains, longest 1,570; all shift through the routed netlists | `make grade-scan-chains grade-scan`, G5 |
+| spare reach | a spare within 30 µm, each kind within 60 µm | 26.7 / 55.9 µm | tile 26.5 / 51.1 µm, top 26.9 / 48.4 µm | `make grade-reach`, G5 |
+| equivalence | routed netlists equal to the grade's RTL | proved | proved at both levels, spares included, `scan_en` low | `make grade-tile-equiv grade-cluster-equiv`, G5 |
+| static IR drop | tile 1.0%, top 2.0%, sum 3% | 0.47%, 1.71%, 2.18% | 0.42%, 1.89%, sum 2.30% | `make grade-ir-sum`, G5 |
+| power | (macros at 4.4 and 7.7 mW) | 89.6 / 739.8 mW | tile 98.8 mW, top 814.7 mW | G5 |
+| step at four columns, March C- | ≤ 9,000 and ≤ 12,000 cycles | 8,217 and 2,729 | 8,217 and 2,689 | bench, G5 |
+| cells | tile ≤ 54,000, top ≤ 24,000 synthesized | 25,060 / 15,126 | 25,406 / 15,294 | G5 |
+| utilization | tile 54% | 54.5% | 54.7% | G5 |
+| DRC, LVS | clean | clean | clean; DRC on 52 of the tile's 256 windows and a sample of the top's | G5 |
+| coverage, mutants | 90%; 85% and 70% | as release 1.3 | tile 100% / 99.5%, top 99.0% / 97.5%; mutants 96.7% / 100% at both levels | G5 |
+
+## Targets and results of release 1.3
 
 Each figure names its run in `runs/runs.rst`. Run R5 is the release run of release 1.3 at 1be4def; its
 layouts are byte-identical to those of trial run E3, whose whole sign-off run E4 gave the same figures. SS is
@@ -99,6 +139,10 @@ four tools stands in `tools/`.
     make handoff-1.2     # the views of release 1.2, in build/handoff_1.2
     make handoff-1.1     # the views of release 1.1, in build/handoff_1.1
     make handoff-1.0     # the views of release 1.0's top, in build/handoff_1.0 (after make handoff-1.1)
+    make signoff-1100    # the 1.1 GHz grade: both levels from RTL to GDS, signed off, own checks, views
+    make handoff-1100    # the grade's views, in build/handoff_1100mhz
+    make grade-pictures  # the pictures of both levels of the grade
+    make grade-power-groups # the power of both grades at each level by group, from the sign-off runs
     make eco2-pictures   # the pictures of both levels with their islands
     make eco3-picture    # the picture of release 1.3's change
 
@@ -109,7 +153,7 @@ faulty copies of release 1.3's RTL and two of its bench), the mutant checks on o
 sign-off command can start a bench run's script while another of its threads still holds the file open, and the
 run then stops with "Text file busy", as CI did once on commit b9407f7), the self-test of the bump sources'
 generator, the tile through placement with its floorplan, scan and stage checks, the equivalence of the placed
-tile and the synthesized top with the RTL, and the early sign-off of both levels. `make signoff` rebuilds release
+tile and the synthesized top with the RTL, and the early sign-off of both levels and of the 1.1 GHz grade's synthesized tile. `make signoff` rebuilds release
 1.0's layouts, applies releases 1.1 to 1.3, runs the whole sign-off of the tile (release 1.2's) and then of release
 1.3's top with the release bars (`--release`), and the project's own checks with their self-tests: the tile's
 proof against release 1.0's (`tile-eco2-equiv`), the top's proof against the synthesis of release 1.3's RTL and
@@ -133,6 +177,22 @@ derivation in `doc/floorplan.rst`, the design review in `doc/design_review.rst` 
 `doc/integration.rst`.
 
 ## Status
+
+Release 1.4, the 1.1 GHz grade, is signed off at both levels with the release bars, and every own check passes on
+it with its self-test (`runs/release_1_4.rst`, excerpts in `runs/excerpts/release_1_4_*.txt`). No RTL change was
+needed. What stays open for the grade:
+
+- The top's hold at FF is +3.4 ps in sign-off and +3.8 ps flat, against +7.2 ps in release 1.3, and it holds 3,666
+  hold buffers against 1,721; where the extra buffers stand was not analysed by stage.
+- The top's mean clock arrival, 689.4 ps at SS, is within about 10 ps of the limit that the reset ports' bound sets
+  (about 700 ps, with 30 ps kept in hand). Trees of SLVT buffers made the top's tree later, not earlier (G2, G3),
+  so a later top with more insertion would need its tree designed again, not faster cells.
+- The grade's hand-off writes its views with release 1.3's hand-off scripts, extended for the grade's block names,
+  thresholds and cycle; the rule that lets a later exception on the same points take the place of an earlier one
+  has no failing case of its own.
+- The grade's equivalence proofs go against the RTL, not register by register against the grade's synthesis, and
+  their self-test swaps two output drivers; a one-gate change ended undecided (exit 2), which also fails.
+- DRC runs on a sample of windows at each level, as for release 1.3 (`make grade-drc-windows` states the share).
 
 Release 1.3 is signed off. The release run R5 (`make signoff` from a clean clone of 1be4def) ends SIGNOFF
 PASS at the tile (29 checks) and at the top (30 checks, frozen, goals, equiv, rtl, DRC, LVS, levels, slack,
