@@ -343,14 +343,14 @@ handoff-selftest: $(HANDOFF_TILE)/tct_tile.lef $(HANDOFF_TILE)/tct_tile_ss.spef 
 	  echo "no tile cell: the read-back found no fault"; exit 1; fi
 	@grep -m1 '^fault: .* has no cell tct_tile' $(HANDOFF_SELFTEST)/no_tile_cell.log | sed 's/^/no tile cell: /' | grep . \
 	  || { echo "no tile cell: the read-back stopped for another reason"; tail -3 $(HANDOFF_SELFTEST)/no_tile_cell.log; exit 1; }
-	@if FLOW_BLOCK=tile FLOW_BUILD=$(TILE) FLOW_THREADS=$(THREADS) HANDOFF_MODE=func \
+	@if FLOW_BLOCK=$(HANDOFF_TILE_BLOCK) FLOW_BUILD=$(HANDOFF_TILE_BUILD) FLOW_THREADS=$(THREADS) HANDOFF_MODE=func \
 	  HANDOFF_CONSTRAINTS=$(HANDOFF_CASES)/no_reason.sdc HANDOFF_SDC=$(HANDOFF_SELFTEST)/no_reason.sdc \
 	  HANDOFF_WORK=$(HANDOFF_SELFTEST) $(call pnr_run,$(HANDOFF_SELFTEST)/no_reason.log,flow/handoff/sdc.tcl) > /dev/null; then \
 	  echo "no reason: the constraints' writer found no fault"; exit 1; fi
 	@grep -m1 '^fault: set_false_path -from \[get_ports rst_n\] has no reason' $(HANDOFF_SELFTEST)/no_reason.log \
 	  | sed 's/^/no reason: /' | grep . \
 	  || { echo "no reason: the writer stopped for another reason"; grep -m3 '^fault' $(HANDOFF_SELFTEST)/no_reason.log; exit 1; }
-	@if FLOW_BLOCK=tile FLOW_BUILD=$(TILE) FLOW_THREADS=$(THREADS) HANDOFF_READBACK=1 \
+	@if FLOW_BLOCK=$(HANDOFF_TILE_BLOCK) FLOW_BUILD=$(HANDOFF_TILE_BUILD) FLOW_THREADS=$(THREADS) HANDOFF_READBACK=1 \
 	  HANDOFF_SDC=$(HANDOFF_CASES)/sources.sdc $(call pnr_run,$(HANDOFF_SELFTEST)/sources.log,flow/handoff/sdc.tcl) > /dev/null; then \
 	  echo "sourcing: the constraints' read-back found no fault"; exit 1; fi
 	@grep -m1 '^fault: line 4 runs source' $(HANDOFF_SELFTEST)/sources.log | sed 's/^/sourcing: /' | grep . \
