@@ -119,8 +119,41 @@ SS and FF (−27.6 ps at the most, T3 at FF), scan chains and shift through the
 the floorplan and routed targets, the spares' reach (top 26.9 µm to a spare,
 48.4 µm to each kind), the pins against release 1.3's, the 909 ps bounds in
 every mode, the equivalence of both routed netlists with the RTL, and the
-SLVT share. R6 is the release run: ``make signoff-1100`` from a clean clone,
-recorded below.
+SLVT share.
+
+Release runs
+============
+
+``make signoff-1100`` was run from clean clones with an empty home, as a chip
+team would run it. Each rebuilt both levels from the RTL to the same DEFs as
+G5, byte for byte (tile f809933a…, top 86856e20…).
+
+* R6, at 5a90ac2 (4,999 s, beside other work): both whole runs end SIGNOFF
+  PASS with the release bars, the record check passing (17 and 21 figures
+  within their margins), and 47 of 49 targets pass. Two failed for reasons
+  of the targets, not of the layouts. ``grade-vt-share`` had the final
+  layouts as make prerequisites, so it started the sources' stamp while a
+  lane beside it did the same, and the stamp's temporary file was gone
+  (``rm: cannot remove 'build/src_1100mhz/inputs.stamp.new'``); it now reads
+  the layouts as they stand (6bdfa0f). ``handoff-1100-selftest`` ran the
+  constraints writer's cases on release 1.0's tile build, which a clone that
+  builds only the grade has not (``ORD-0007`` on ``build/tile/route.odb``);
+  they now run on the hand-off's own tile build (ef688ee). R6's hand-off
+  also read the top's database from before the slew round, which 6bdfa0f
+  corrects.
+* R7, at 6bdfa0f (5,247 s, beside R6 for its first half): both whole runs end
+  SIGNOFF PASS with the release bars and the record met, the hand-off writes
+  and reads back every view of both levels, and 48 of 49 targets pass. The
+  hand-off's self-test failed as in R6, since its mend came after. Brought to
+  ef688ee, the same clone ran ``make handoff-1100-selftest`` again on R7's
+  layouts and hand-off, and it passed, every case failing as it must. The
+  DRC draws place 52 of the tile's 256 windows (20.3% of its grid squares)
+  and 582 of the top's (20.9% of the L's squares), and the rest is unchecked.
+  Excerpts of R7's reports are ``runs/excerpts/release_1_4_*.txt``.
+
+No single clean run at one commit passes every target: R7 misses the hand-off
+self-test, mended in ef688ee, whose only change is that self-test's two
+sessions.
 
 Releases 1.0 to 1.3
 ===================
@@ -187,7 +220,7 @@ Release 1.3 against the grade
      - 274,829 / 1,369,957 µm
    * - Run time
      - ``make signoff`` 3,863 s (R5)
-     - ``make signoff-1100`` RUNTIME_R6 (R6)
+     - ``make signoff-1100`` 4,999 s (R6) and 5,247 s (R7), each beside other work
 
 Power by group
 ==============
@@ -251,9 +284,13 @@ both routed levels of G5 (``make grade-pictures``).
 Not checked
 ===========
 
-* DRC runs on a sample of windows at each level: 52 of the tile's 256, and
-  the top's default draw (``make grade-drc-windows`` states the share of the
-  die's grid squares).
+* DRC runs on a sample of windows at each level: 52 of the tile's 256 and
+  582 of the top's placed windows, about a fifth of each die's grid squares
+  (``make grade-drc-windows``); no further draw was made for the grade.
+* ``make signoff`` (release 1.3) was not run again after the hand-off scripts
+  were extended for the grade; ``make -n handoff`` prints the same commands.
+* CI was not run after the grade's early check joined the tile's function
+  lane.
 * Where the top's extra hold buffers stand was not analysed by stage.
 * The latencies of the trials were read at the clock stage by a session that
   is not kept.

@@ -604,3 +604,25 @@ their report.json.
      -
      -
      - :doc:`release_1_4`
+   * - R6
+     - 5a90ac2
+     - both, 1.1 GHz grade
+     - ``make signoff-1100`` from a clean clone, 4,999 s: tile and top SIGNOFF PASS with the release bars (28 and 29 checks, records met), 47 of 49 targets; ``grade-vt-share`` (a race over the sources' stamp) and ``handoff-1100-selftest`` (read release 1.0's tile build) failed, both mended after
+     - +39.0 / +14.2
+     - 0
+     - +11.0 / +3.4
+     - 0
+     - DRC, LVS, routing pass; IR 0.42% / 1.89%
+     - 54.7% / 70.0%
+     - :doc:`release_1_4`
+   * - R7
+     - 6bdfa0f
+     - both, 1.1 GHz grade
+     - ``make signoff-1100`` from a clean clone, 5,247 s: tile and top SIGNOFF PASS with the release bars, 48 of 49 targets; ``handoff-1100-selftest`` failed as in R6 and passed in the same clone at ef688ee
+     - +39.0 / +14.2
+     - 0
+     - +11.0 / +3.4
+     - 0
+     - DRC, LVS, routing pass; IR 0.42% / 1.89%
+     - 54.7% / 70.0%
+     - :doc:`release_1_4`

@@ -47,13 +47,13 @@ island's reach, and `doc/images/cluster_eco3_change.png` release 1.3's six spare
 ## 1.1 GHz grade: targets and results
 
 Release 1.3's figures are those of its release run R5, the grade's those of layout G5 and its whole sign-off runs
-(`runs/release_1_4.rst`), which the clean run R6 of `make signoff-1100` repeats. SS is 0.63 V and 100 °C with 5% OCV
+(`runs/release_1_4.rst`), which the clean runs R6 and R7 of `make signoff-1100` repeat byte for byte. SS is 0.63 V and 100 °C with 5% OCV
 and 30 ps of setup uncertainty; hold is also timed at FF with 8 ps.
 
 | target | limit at the grade | release 1.3 (1.0 GHz) | 1.1 GHz grade | run |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks | **PASS**, 28 checks | G5, R6 |
-| top sign-off | SIGNOFF PASS, release bars | PASS, 30 checks | **PASS**, 29 checks | G5, R6 |
+| tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks | **PASS**, 28 checks | G5, R6, R7 |
+| top sign-off | SIGNOFF PASS, release bars | PASS, 30 checks | **PASS**, 29 checks | G5, R6, R7 |
 | core clock, tile | 909 ps at SS | +52.9 ps at 1,000 ps | setup +39.0 ps in every mode | G5 |
 | hold, tile | ≥ 0 at SS and FF | +10.0 ps | +11.0 ps at FF | G5 |
 | core clock, top | 909 ps at SS | +11.2 ps at 1,000 ps | setup +14.2 ps in every mode | G5 |
@@ -181,6 +181,10 @@ derivation in `doc/floorplan.rst`, the design review in `doc/design_review.rst` 
 Release 1.4, the 1.1 GHz grade, is signed off at both levels with the release bars, and every own check passes on
 it with its self-test (`runs/release_1_4.rst`, excerpts in `runs/excerpts/release_1_4_*.txt`). No RTL change was
 needed. What stays open for the grade:
+
+- No clean run of `make signoff-1100` at one commit passes every target: R7 (6bdfa0f) passes 48 of 49, and the
+  hand-off's self-test, whose sessions needed a build of release 1.0's tile, passed in the same clone once brought to
+  ef688ee, which changes only those sessions.
 
 - The top's hold at FF is +3.4 ps in sign-off and +3.8 ps flat, against +7.2 ps in release 1.3, and it holds 3,666
   hold buffers against 1,721; where the extra buffers stand was not analysed by stage.
