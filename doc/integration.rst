@@ -705,8 +705,8 @@ levels (see Port budgets). Inside the tile the macro clock pins are balanced
 with the flops, and the ten macros' pins lie within the spread of the flops
 at both corners.
 
-``rst_n`` and ``presetn`` can be asserted asynchronously and alone, and both
-clocks must run while a reset is asserted. Their release is synchronized
+``rst_n`` and ``presetn`` can be asserted asynchronously and alone. ``clk``,
+and ``pclk`` unless ``test_mode`` is 1, must run while a reset is asserted. Their release is synchronized
 inside the cluster by three-flop synchronizers, one into each clock domain
 for each reset. After ``rst_n`` rises, ``op_ready`` rises again at the 7th
 ``clk`` edge, or the 8th if the synchronizer's first flop misses the
@@ -781,8 +781,7 @@ A fail bit is sticky for one run and is cleared by the first element of the
 next run, or by ``rst_n``. ``presetn`` alone does not stop a run. After a run
 every macro holds zeros, because the last write of the march is 0 and its
 last element only reads. Operands
-must therefore be loaded again, and C is defined only after an overwriting
-STEP. The exponent registers are flops and keep their values.
+must therefore be loaded again, and C reads 0 until the next STEP. The exponent registers are flops and keep their values.
 
 Fail bit m belongs to macro m = 10t + b, bank b of tile t. The tile's banks
 are as follows, and their places in the macro band are given in the

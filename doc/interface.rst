@@ -182,7 +182,9 @@ depend on ``op_valid``, and the cluster places no rule on the line while
 ``op_ready`` is 0. ``op_ready`` is 0 in the two cycles after a header is
 taken, and stays 0 while the header waits for credits, while CONTROL.enable
 is 0, while the router fills a short LOAD with zero lines, and at once while
-``rst_n`` is 0.
+``rst_n`` is 0. A header taken in cycle H is decided in cycle H + 2 at the
+earliest, and not before the cycle after the last zero line of a fill, and
+``op_ready`` can be 1 from the cycle after the decision.
 
 Memory test
 -----------
@@ -279,9 +281,10 @@ back. An access that starts after the slave has been idle for two ``pclk``
 cycles or more takes 5 cycles with ``apb_psel`` high (the setup cycle and four
 access cycles). One that starts sooner also waits for the previous
 acknowledge to fall, so it takes 6 cycles after one idle cycle, and accesses
-that follow back to back start every 7 cycles. The first access after
-``presetn`` rises takes 7 cycles. While the core is in reset an access ends
-with ``apb_pslverr`` after 3 cycles.
+that follow back to back start every 7 cycles. An access after ``presetn``
+rises takes 7 cycles when it starts in the first ``pclk`` cycle after the
+release, 6 when it starts in the second and 5 from the third on. While the
+core is in reset an access ends with ``apb_pslverr`` after 3 cycles.
 
 The register block decodes ``apb_paddr`` in full. An address with
 ``apb_paddr[1:0]`` not 0 counts as unmapped. A read or write of an unmapped
@@ -527,7 +530,8 @@ only, so ``presetn`` leaves CONTROL and ERROR unchanged.
      - router_idle
      - RO
      - 1
-     - No header waits in the port register and no payload is expected
+     - No header waits in the port register and no payload is expected.
+       Lines dropped after a malformed header do not count.
 
 .. list-table:: ERROR
    :header-rows: 1

@@ -162,9 +162,9 @@ For one output element a step forms the exact complex sum over its 64 k:
   s = Σ_k A[i][k] · B[k][j]
 
 The real part is Σ (Ar·Br − Ai·Bi) and the imaginary part Σ (Ar·Bi + Ai·Br).
-Each part of one product lies within ±32,640, so each part of s lies within
-±2,088,960 and fits in 22 bits signed. Accumulators are 24 bits wide and never
-overflow.
+The real part of one product lies within −32,640 to 32,640 and the imaginary
+part within −32,512 to 32,768, so each part of s lies within −2,088,960 to
+2,097,152. Accumulators are 24 bits wide and never overflow.
 
 Alignment
 ---------
@@ -178,7 +178,7 @@ alike) is aligned as follows.
 
 * For shift ≥ 0 the aligned value is sat32(p · 2^shift).
 * For shift < 0 the aligned value is floor(p / 2^−shift), an arithmetic right
-  shift that truncates toward minus infinity. A right shift of 21 or more
+  shift that truncates toward minus infinity. A right shift of 22 or more
   gives 0 for p ≥ 0 and −1 for p < 0.
 
 sat32(x) clamps x to the range −2^31 to 2^31 − 1.
@@ -285,8 +285,9 @@ A header is taken into the operand port register. ``op_ready`` is 0 in the
 two cycles after a header is taken and stays 0 while the header waits for its
 credits, so no payload line is taken before the router knows that every
 masked tile has room. A header whose credits are free therefore costs two
-idle cycles at the port. The header is decoded into registers in the cycle
-after it is taken, and the credit check is a register, so a waiting header
+idle cycles at the port (the cycle in which a header is decided is given in
+Ports and registers, section Operand stream). The header is decoded into
+registers in the cycle after it is taken, and the credit check is a register, so a waiting header
 sees a returned credit one cycle after the count has taken it. A NOP or a
 malformed header never waits. A header that waits for one tile holds the
 whole stream, because the broadcast is shared.
@@ -712,7 +713,7 @@ the pin, and a skid register takes the beat already launched. Each 16-bit
 slice of the output register holds on its own copy of ``res_valid``, all
 equal. A word takes about 6 cycles from the tile's result pins to the
 ``res_*`` pins with the port free. One tile alone drains about two words
-every 10 cycles, and eight tiles together keep the port at about 0.89 beats
+every 10 cycles, and eight tiles together keep the port at about 0.8 beats
 a cycle.
 
 APB slave and register block
@@ -755,7 +756,8 @@ copy to the tiles, so the top and the tiles leave reset in the same cycle.
 The last top stage is copied once for each hub unit (router, broadcast,
 collector, MBIST controller and register block). Tile flops use synchronous
 reset, and datapath registers that need no reset have none. ``presetn`` is the APB reset, active low. Either reset can
-be asserted alone, and ``clk`` and ``pclk`` must run while it is asserted.
+be asserted alone. ``clk``, and ``pclk`` unless ``test_mode`` is 1, must run
+while a reset is asserted.
 
 No port accepts a transfer while the logic behind it is in reset. The pins
 are gated by the raw resets, so the gating acts from the instant of assertion,
