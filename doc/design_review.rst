@@ -14,7 +14,9 @@ requirements and release 1.1's change, made on the plan's text before the
 recorded layouts. DR-33 to DR-37 come from a review of release 1.3's plan
 against its RTL and its trial layout E1. DR-38 to DR-42 come from a review of
 the 1.1 GHz grade's plan against the requirements, the specification and
-release 1.3's records, worked on the grade's first layout G1. Runs named here are runs of the
+release 1.3's records, worked on the grade's first layout G1. DR-43 and DR-44
+are faults of the reset handling at the top's pins, shown by worked cases on
+release 1.3's RTL and fixed in release 1.5. Runs named here are runs of the
 cluster testbench unless they are marked as tile runs. Every named testbench
 run of releases 1.0 to 1.2 passes at the latest functional sign-off of its
 level. The checks of release 1.3 named in DR-22 and DR-33 to DR-37 pass in
@@ -525,3 +527,31 @@ the release run R5. A check marked planned does not exist yet.
      - ``make grade-tile-targets`` and its self-test (the release's five
        cases and an unchained flop)
 
+   * - DR-43
+     - The specification gated ``op_ready`` and ``res_valid`` with the raw
+       ``rst_n`` alone, while the router and the collector take their reset
+       at the 4th ``clk`` edge after the assertion. An ``rst_n`` pulse that
+       spans one edge, with a DRAIN header offered from the first cycle after
+       the release, had the header taken in the second cycle and dropped by
+       the router's reset two edges later; ``op_ready`` read 1 for 4, 3, 2
+       and 1 cycles after pulses that span 0 to 3 edges, and a waiting result
+       beat was offered again for three cycles and then withdrawn.
+     - severe
+     - Each pin is also gated by the core reset synchronizer's output and by
+       its unit's reset copy, and ``apb_pready`` by the APB reset
+       synchronizer's output (``eco/rtl4.patch``, ID version 0x04). The
+       specification's section Resets states the gating as built.
+     - fixed in release 1.5
+     - bench runs ``reset_core`` and ``reset_apb`` with pulses of 0 to 4
+       edges, and ``make bench4-selftest``
+   * - DR-44
+     - An APB access hit by ``rst_n`` in its last ``pclk`` cycle (a write of
+       0 to CONTROL, with ``apb_pready`` at 1) ended with ``apb_pslverr`` 0,
+       since the slave's response register had loaded the edge before, and
+       CONTROL read 0x1 after the reset. The interface asks for an error.
+     - moderate
+     - ``apb_pslverr`` is forced to 1 and ``apb_prdata`` to 0 at the pins
+       while the APB side's copy of the core reset, cleared at once by
+       ``rst_n``, is 0 in an access's last cycle.
+     - fixed in release 1.5
+     - bench run ``reset_core``, and ``make bench4-selftest``

@@ -181,8 +181,9 @@ A line is taken at a rising edge of ``clk`` where ``op_valid`` and
 depend on ``op_valid``, and the cluster places no rule on the line while
 ``op_ready`` is 0. ``op_ready`` is 0 in the two cycles after a header is
 taken, and stays 0 while the header waits for credits, while CONTROL.enable
-is 0, while the router fills a short LOAD with zero lines, and at once while
-``rst_n`` is 0. A header taken in cycle H is decided in cycle H + 2 at the
+is 0, while the router fills a short LOAD with zero lines, and from the
+instant ``rst_n`` falls until the 7th or 8th ``clk`` edge after it rises,
+however short the pulse. A header taken in cycle H is decided in cycle H + 2 at the
 earliest, and not before the cycle after the last zero line of a fill, and
 ``op_ready`` can be 1 from the cycle after the decision.
 
@@ -222,7 +223,7 @@ operand and result banks as the march left them, which is every word 0 after a
 complete March C- without faults. Exponents and the stored ``e_out`` keep their
 values.
 
-In release 1.3 (ID version 0x03) the MBIST controller reads testing too, so
+From release 1.3 (ID version 0x03) on, the MBIST controller reads testing too, so
 it acts on an edge of ``mbist_mode`` in the same cycle as the router. A start
 in cycle R or later runs. A start while testing is 0, one in cycle R − 1
 among them, does not run and clears done, so MBIST then reads running 0 and
@@ -264,7 +265,8 @@ Result stream
 A beat is taken at a rising edge where ``res_valid`` and ``res_ready`` are
 both 1. Once ``res_valid`` is 1, it and the beat stay unchanged until the beat
 is taken, except that ``res_valid`` falls at once when ``rst_n`` is asserted
-and the beat is then lost. ``res_ready`` may change in any cycle, including
+and the beat is then lost. No beat of a DRAIN that the reset cut is offered
+after the reset. ``res_ready`` may change in any cycle, including
 single-cycle drops.
 
 A DRAIN of one tile gives 256 beats. Beat n of the DRAIN holds the four C
@@ -483,9 +485,12 @@ only, so ``presetn`` leaves CONTROL and ERROR unchanged.
    * - [15:8]
      - version
      - RO
-     - 0x03
-     - Design version. 0x03 (release 1.3) runs the MBIST controller on the
-       synchronized ``mbist_mode`` and clears done by every start with no
+     - 0x04
+     - Design version. 0x04 (release 1.5) holds ``op_ready``, ``res_valid``
+       and ``apb_pready`` closed until the logic behind them has taken a reset
+       of any width, and ends an access hit by ``rst_n`` in its last cycle
+       with an error. 0x03 (releases 1.3 and 1.4) runs the MBIST controller on
+       the synchronized ``mbist_mode`` and clears done by every start with no
        run in progress. 0x02 (releases 1.1 and 1.2) refuses operand lines
        during memory test, as 0x03 does, and 0x01 (release 1.0) does not
    * - [7:4]
@@ -757,7 +762,8 @@ resource, or says that their order is free.
    * - APB access while ``rst_n`` is asserted
      - Ends with ``apb_pslverr`` = 1, read data 0 and no effect.
    * - APB access in progress when ``rst_n`` is asserted
-     - Ends with ``apb_pslverr`` = 1. A write that the register block had
+     - Ends with ``apb_pslverr`` = 1 and read data 0, also when ``rst_n`` falls
+       in the access's last cycle. A write that the register block had
        already taken is undone by the reset itself.
    * - APB access in the first cycles after ``rst_n`` rises
      - Ends with ``apb_pslverr`` = 1 and no effect until the APB side's copy

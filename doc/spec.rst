@@ -759,13 +759,24 @@ reset, and datapath registers that need no reset have none. ``presetn`` is the A
 be asserted alone. ``clk``, and ``pclk`` unless ``test_mode`` is 1, must run
 while a reset is asserted.
 
-No port accepts a transfer while the logic behind it is in reset. The pins
-are gated by the raw resets, so the gating acts from the instant of assertion,
-before the synchronous logic has seen it:
+No port accepts a transfer while the logic behind it is in reset, whatever
+the width of the reset pulse. Each pin is gated by the raw reset, so the
+gating acts from the instant of assertion, and by the synchronized resets,
+which hold it until the unit behind the pin has taken its reset. The core
+reset synchronizer's output is cleared at once and stays 0 until the third
+``clk`` edge after ``rst_n`` rises, and by then the unit's own reset copy is 0:
 
-* ``op_ready`` = ``op_ready_q`` AND ``rst_n``
-* ``res_valid`` = ``res_valid_q`` AND ``rst_n``
-* ``apb_pready`` = ``pready_q`` AND ``presetn``
+* ``op_ready`` = ``op_ready_q`` AND ``rst_n`` AND the core reset
+  synchronizer's output AND the router's reset copy
+* ``res_valid`` = ``res_valid_q`` AND ``rst_n`` AND the core reset
+  synchronizer's output AND the collector's reset copy
+* ``apb_pready`` = ``pready_q`` AND ``presetn`` AND the APB reset
+  synchronizer's output
+* ``apb_pslverr`` = ``pslverr_q`` OR (``pready_q`` AND NOT the APB side's copy
+  of the core reset), and ``apb_prdata`` is 0 while that copy is 0. The copy
+  is cleared at once by ``rst_n``, so an access that ends in the cycle in
+  which ``rst_n`` falls ends with an error and read data 0, as in any earlier
+  cycle.
 
 Core reset alone
   Every ``clk`` unit is reset: the router (command credits 4, step counts 0,
@@ -773,14 +784,15 @@ Core reset alone
   tile (queue empty, load unit idle, array and writeback idle, stored
   ``e_out`` 0, BIST engine idle, fail flags 0), the register block (CONTROL
   0x1, ERROR and MBIST 0) and the MBIST controller. Lines in flight are lost,
-  and a result beat offered on the port is withdrawn. What a reset keeps in
+  and a result beat offered on the port is withdrawn, so no beat of a DRAIN
+  that the reset cut is offered later. What a reset keeps in
   the tile is given under Overwrite and accumulate. The APB slave keeps
   running, and every access ends with ``apb_pslverr`` = 1 and no effect until
   its copy of the core reset has been released. That copy is synchronized
   into ``pclk`` from the top's reset, and is released at most 4 ``pclk`` edges
   after ``rst_n`` rises. ``op_ready`` rises again at the 7th ``clk`` edge
   after ``rst_n`` rises, or the 8th if the synchronizer's first flop misses
-  the release.
+  the release, however short the pulse.
 
 APB reset alone
   The APB slave and its half of the crossing are reset, and the core half of

@@ -18,8 +18,8 @@ GRADE_CLUSTER_SETTINGS := $(CLUSTER_SETTINGS) flow/cluster_$(GRADE)/setup.tcl
 build/tile_$(GRADE)/%: override THREADS = $(TILE_THREADS)
 build/cluster_$(GRADE)/%: override THREADS = $(CLUSTER_THREADS)
 
-# release 1.3's function and bench: rtl/, tb/ and model/ with the release's patches, applied to a copy
-GRADE_PATCHES := eco/rtl.patch eco/rtl3.patch eco/bench.patch eco/bench2.patch eco/bench3.patch
+# the current function and bench: rtl/, tb/ and model/ with the releases' patches, applied to a copy
+GRADE_PATCHES := eco/rtl.patch eco/rtl3.patch eco/bench.patch eco/bench2.patch eco/bench3.patch eco/rtl4.patch
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: grade-sources grade-tile-synth grade-tile-floorplan grade-tile-place grade-tile-clock grade-tile-route \
