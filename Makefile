@@ -311,6 +311,7 @@ include flow/grade.mk
 include flow/grade_edge.mk
 include flow/grade_handoff.mk
 include flow/grade_checks.mk
+include flow/bench4.mk
 
 include flow/check/checks.mk
 include tools/checks.mk

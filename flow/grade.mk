@@ -19,7 +19,7 @@ build/tile_$(GRADE)/%: override THREADS = $(TILE_THREADS)
 build/cluster_$(GRADE)/%: override THREADS = $(CLUSTER_THREADS)
 
 # the current function and bench: rtl/, tb/ and model/ with the releases' patches, applied to a copy
-GRADE_PATCHES := eco/rtl.patch eco/rtl3.patch eco/bench.patch eco/bench2.patch eco/bench3.patch eco/rtl4.patch
+GRADE_PATCHES := eco/rtl.patch eco/rtl3.patch eco/bench.patch eco/bench2.patch eco/bench3.patch eco/rtl4.patch eco/bench4.patch
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: grade-sources grade-tile-synth grade-tile-floorplan grade-tile-place grade-tile-clock grade-tile-route \
