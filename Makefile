@@ -177,12 +177,13 @@ tile-stage-selftest: $(TILE)/place.odb
 	  echo "$$name: $$fault"; \
 	done
 
-# landing checks, as CI runs them: the functional sign-off of each level, and of release 1.1's patched top, runs
-# beside the flow
+# landing checks, as CI runs them: the functional sign-off and the mutants of the tile and of the current top's
+# patched sources, the reset cases' self-test, and beside them the flow of the tile through placement and of the
+# top's first layout through synthesis and placement
 SIGNOFF_OUT := build/signoff
 
-LANDING := tile-function,grade-tile-early cluster-function eco1-function,eco1-bench-selftest,eco2-function,eco2-bench-selftest,eco3-function,eco3-bench-selftest \
-  tile-mutants cluster-mutants \
+LANDING := tile-function,grade-tile-early grade-cluster-function,bench4-selftest \
+  tile-mutants grade-cluster-mutants \
   cluster-power-sources-selftest,tile,tile-equiv,tile-equiv-selftest,tile-early,cluster-synth,cluster-equiv-synth,cluster-early,cluster
 
 ci:
@@ -207,12 +208,12 @@ cluster-early: build/cluster/synth/tct_cluster.v
 	signoff run signoff/cluster.toml --early build/cluster/synth/tct_cluster.v
 
 
-# The whole sign-off of release 1.3, outside CI: both levels of release 1.0 from RTL to GDS, release 1.1's change on
-# the routed top, release 1.2's change on both routed levels, release 1.3's metal-only change on the routed top, the
-# sign-off command on the tile (release 1.2's) and on release 1.3's top with the release bars, the project's own
-# checks and the hand-off views. Each line runs its lanes side by side. The top's sign-off starts after the tile's,
-# whose power and judged GDS it reads when it starts. The sign-off runs of releases 1.0 to 1.2's top are left out
-# (tile-signoff, cluster-signoff, eco1-signoff, eco2-signoff).
+# The whole sign-off of release 1.3 (make signoff-1.3), outside CI: both levels of release 1.0 from RTL to GDS,
+# release 1.1's change on the routed top, release 1.2's change on both routed levels, release 1.3's metal-only change
+# on the routed top, the sign-off command on the tile (release 1.2's) and on release 1.3's top with the release bars,
+# the project's own checks and the hand-off views. Each line runs its lanes side by side. The top's sign-off starts
+# after the tile's, whose power and judged GDS it reads when it starts. The sign-off runs of releases 1.0 to 1.2's top
+# are left out (tile-signoff, cluster-signoff, eco1-signoff, eco2-signoff).
 SIGNOFF_BARS ?= --release
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_CLUSTER_CORES ?= 10
@@ -234,7 +235,7 @@ SIGNOFF_BOTH_CHECKS := $(call signoff_lane,eco3-flat-timing eco3-flat-timing-sel
   $(call signoff_lane,eco3-clock-figures eco3-clock-figures-selftest) \
   $(call signoff_lane,handoff-1.2-tile handoff handoff-selftest) $(call signoff_lane,eco3-drc-windows eco3-drc-windows-selftest)
 
-.PHONY: tile-signoff cluster-signoff eco1-signoff tile-eco2-signoff eco2-signoff eco3-signoff
+.PHONY: tile-signoff cluster-signoff eco1-signoff tile-eco2-signoff eco2-signoff eco3-signoff signoff-1.3
 
 tile-signoff:
 	signoff run signoff/tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_BARS)
@@ -254,7 +255,7 @@ eco2-signoff:
 eco3-signoff:
 	signoff run signoff/cluster_eco3.toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
 
-signoff:
+signoff-1.3:
 	@tests/landing.sh tile-final,cluster-tile-snapshot,check-cell-models || exit 1; \
 	tests/landing.sh $(SIGNOFF_LAYOUTS) || exit 1; \
 	status=0; \

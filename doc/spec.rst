@@ -1533,9 +1533,11 @@ too. Trial E3 routed 19 nets, 2 of them released.
 1.1 GHz grade
 =============
 
-Release 1.4 is a speed grade of release 1.3: the same function (``rtl/``
-with ``eco/rtl.patch`` and ``eco/rtl3.patch``, ID version 0x03) laid out
-anew at both levels with ``clk`` at 909 ps in the func and mbist modes. The
+The grade lays out the function (``rtl/`` with ``eco/rtl.patch``,
+``eco/rtl3.patch`` and ``eco/rtl4.patch``, ID version 0x04) at both levels
+with ``clk`` at 909 ps in the func and mbist modes. The same layouts are
+signed off at 1,000 ps with this specification's 1.0 GHz targets, so one
+layout serves both clocks. The
 cluster keeps release 1.3's L outline, its ports to the database unit, and
 the M8 and M9 mesh with its bump sites, so the grade drops into the die's
 floorplan unchanged. The tile keeps its outline (159.408 x 159.84 µm) and
@@ -1544,12 +1546,11 @@ Scan shift stays at 5 ns, ``pclk`` at 10 ns, and every other target of this
 specification holds at the grade, with the macros' power limits scaled with
 the clock to 4.4 and 7.7 mW.
 
-No RTL change is made for the grade. Its layouts are built by the
-project's stages with the grade's settings (``flow/tile_1100mhz/setup.tcl``
-and ``flow/cluster_1100mhz/setup.tcl``) and constraints
+The grade's layouts are built by the project's stages with the grade's
+settings (``flow/tile_1100mhz/setup.tcl`` and
+``flow/cluster_1100mhz/setup.tcl``) and constraints
 (``constraints/tile_1100mhz``, ``constraints/cluster_1100mhz``), from the
-patched RTL synthesized at 909 ps. Runs G1 to G5 are the grade's layouts
-(``runs/release_1_4.rst``), G5 the released one.
+patched RTL synthesized at 909 ps.
 
 Cycle budget
 ------------

@@ -18,7 +18,7 @@ GRADE_CLUSTER_SETTINGS := $(CLUSTER_SETTINGS) flow/cluster_$(GRADE)/setup.tcl
 build/tile_$(GRADE)/%: override THREADS = $(TILE_THREADS)
 build/cluster_$(GRADE)/%: override THREADS = $(CLUSTER_THREADS)
 
-# the current function and bench: rtl/, tb/ and model/ with the releases' patches, applied to a copy
+# release 1.3's function and bench: rtl/, tb/ and model/ with the release's patches, applied to a copy
 GRADE_PATCHES := eco/rtl.patch eco/rtl3.patch eco/bench.patch eco/bench2.patch eco/bench3.patch eco/rtl4.patch eco/bench4.patch
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 
@@ -289,6 +289,16 @@ grade-vt-share-selftest:
 grade-tile-early: $(GRADE_TILE)/synth/tct_tile.v
 	signoff run signoff/tile_$(GRADE).toml --early $(GRADE_TILE)/synth/tct_tile.v --out $(SIGNOFF_OUT)/tile_$(GRADE).early
 
+# the functional sign-off and the mutants of the current top's sources, as CI runs them; the mutants on one core, as
+# tile-mutants explains
+.PHONY: grade-cluster-function grade-cluster-mutants
+
+grade-cluster-function: grade-sources
+	signoff run signoff/cluster_$(GRADE).toml --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/cluster_$(GRADE).function
+
+grade-cluster-mutants: grade-sources
+	signoff run signoff/cluster_$(GRADE).toml --only mutants -j 1 --out $(SIGNOFF_OUT)/cluster_$(GRADE).mutants
+
 # pictures of both routed levels, drawn by OpenROAD from the final DEFs, for the documents
 .PHONY: grade-pictures
 
@@ -309,13 +319,31 @@ grade-power-groups:
 # The grade's whole sign-off: both levels from RTL to GDS, the sign-off command on the tile and on the top with the
 # release bars, and the project's own checks. Each line runs its lanes side by side; the top's sign-off starts after
 # the tile's, whose power and judged GDS it reads when it starts.
-.PHONY: grade-tile-signoff grade-cluster-signoff signoff-1100
+.PHONY: grade-tile-signoff grade-cluster-signoff signoff-1100 tile-1000-signoff cluster-1000-signoff signoff
 
 grade-tile-signoff:
 	signoff run signoff/tile_$(GRADE).toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_BARS)
 
 grade-cluster-signoff:
 	signoff run signoff/cluster_$(GRADE).toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
+
+# the same layouts signed off at the 1.0 GHz core clock, with the release's constraints and limits
+tile-1000-signoff:
+	signoff run signoff/tile_1000mhz.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_BARS)
+
+cluster-1000-signoff:
+	signoff run signoff/cluster_1000mhz.toml -j $(SIGNOFF_CLUSTER_CORES) $(SIGNOFF_BARS)
+
+# Release 1.5: the grade's layouts, signed off at 909 ps and at 1,000 ps, with the project's own checks, the bench's
+# reset cases and their self-test, and the grade's views. The two top runs share the cores.
+signoff:
+	@tests/landing.sh grade-cluster-final,grade-tile-final,check-cell-models || exit 1; \
+	status=0; \
+	tests/landing.sh grade-tile-signoff tile-1000-signoff $(GRADE_LAYOUT_CHECKS) \
+	  grade-vt-share,grade-vt-share-selftest,grade-tile-targets,grade-tile-targets-selftest,bench4-selftest || status=1; \
+	SIGNOFF_CLUSTER_CORES=7 tests/landing.sh grade-cluster-signoff cluster-1000-signoff || status=1; \
+	tests/landing.sh $(GRADE_RUN_CHECKS) grade-edge-skew,grade-edge-skew-selftest handoff-1100,handoff-1100-selftest || status=1; \
+	exit $$status
 
 signoff-1100:
 	@tests/landing.sh grade-cluster-final,grade-tile-final,check-cell-models || exit 1; \
