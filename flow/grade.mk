@@ -342,7 +342,8 @@ signoff:
 	tests/landing.sh grade-tile-signoff tile-1000-signoff $(GRADE_LAYOUT_CHECKS) \
 	  grade-vt-share,grade-vt-share-selftest,grade-tile-targets,grade-tile-targets-selftest,bench4-selftest || status=1; \
 	SIGNOFF_CLUSTER_CORES=7 tests/landing.sh grade-cluster-signoff cluster-1000-signoff || status=1; \
-	tests/landing.sh $(GRADE_RUN_CHECKS) grade-edge-skew,grade-edge-skew-selftest handoff-1100,handoff-1100-selftest || status=1; \
+	tests/landing.sh $(GRADE_RUN_CHECKS) grade-edge-skew,grade-edge-skew-selftest,flat-timing-1000 \
+	  handoff-1100,handoff-1100-selftest || status=1; \
 	exit $$status
 
 signoff-1100:

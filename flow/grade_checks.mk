@@ -69,6 +69,20 @@ grade-flat-timing:
 	done; \
 	exit $$status
 
+# flat timing of the same layouts at 1,000 ps, with the release's mode files, from the 1.0 GHz sign-off runs; the
+# script's self-test is grade-flat-timing-selftest
+FLAT_1000_TOP_RUN ?= $(SIGNOFF_OUT)/cluster_1000mhz
+FLAT_1000_TILE_RUN ?= $(SIGNOFF_OUT)/tile_1000mhz
+
+.PHONY: flat-timing-1000
+flat-timing-1000: THREADS = 4
+
+flat-timing-1000:
+	$(call grade_need_run,$(FLAT_1000_TOP_RUN))
+	$(call grade_need_run,$(FLAT_1000_TILE_RUN))
+	@$(grade_make) flat-timing FLAT_TOP_RUN=$(FLAT_1000_TOP_RUN) FLAT_TILE_RUN=$(FLAT_1000_TILE_RUN) \
+	  FLAT=build/checks_1000mhz/timing/flat
+
 grade-flat-timing-selftest:
 	$(call grade_need_run,$(GRADE_CLUSTER_SIGNOFF))
 	$(call grade_need_run,$(GRADE_TILE_SIGNOFF))

@@ -18,25 +18,44 @@ cluster,step_cycles_at_four_columns,8217
 cluster,synth_cells,15103
 cluster,timed_endpoints,45349
 cluster,wire_length_um,1.40071e+06
+cluster_1000mhz,bench_array_columns,4
+cluster_1000mhz,bench_mbist_cycles,2729
+cluster_1000mhz,bench_steady_end_ns,43371
+cluster_1000mhz,bench_steady_start_ns,18720
+cluster_1000mhz,bench_step_cycles,8217
+cluster_1000mhz,cell_area_um2,4991.84
+cluster_1000mhz,core_area_um2,299077
+cluster_1000mhz,die_area_um2,303823
+cluster_1000mhz,excepted_endpoints,344
+cluster_1000mhz,exceptions,11
+cluster_1000mhz,hold_slack_ns,0.007494
+cluster_1000mhz,max_delays_ns,1
+cluster_1000mhz,period_ns,1
+cluster_1000mhz,power_mw,742.326
+cluster_1000mhz,setup_slack_ns,0.103264
+cluster_1000mhz,step_cycles_at_four_columns,8217
+cluster_1000mhz,synth_cells,15208
+cluster_1000mhz,timed_endpoints,45366
+cluster_1000mhz,wire_length_um,1.38176e+06
 cluster_1100mhz,bench_array_columns,4
 cluster_1100mhz,bench_mbist_cycles,2689
 cluster_1100mhz,bench_steady_end_ns,39435
 cluster_1100mhz,bench_steady_start_ns,17027
 cluster_1100mhz,bench_step_cycles,8217
-cluster_1100mhz,cell_area_um2,5169.03
+cluster_1100mhz,cell_area_um2,4991.84
 cluster_1100mhz,core_area_um2,299077
 cluster_1100mhz,die_area_um2,303823
 cluster_1100mhz,excepted_endpoints,516
 cluster_1100mhz,exceptions,18
-cluster_1100mhz,hold_slack_ns,0.003416
+cluster_1100mhz,hold_slack_ns,0.007494
 cluster_1100mhz,max_delays_ns,0.909
 cluster_1100mhz,period_ns,0.909
-cluster_1100mhz,power_mw,814.729
-cluster_1100mhz,setup_slack_ns,0.014168
+cluster_1100mhz,power_mw,815.103
+cluster_1100mhz,setup_slack_ns,0.012264
 cluster_1100mhz,step_cycles_at_four_columns,8217
-cluster_1100mhz,synth_cells,15294
+cluster_1100mhz,synth_cells,15208
 cluster_1100mhz,timed_endpoints,45366
-cluster_1100mhz,wire_length_um,1.36996e+06
+cluster_1100mhz,wire_length_um,1.38176e+06
 cluster_eco1,bench_array_columns,4
 cluster_eco1,bench_mbist_cycles,2729
 cluster_eco1,bench_steady_end_ns,43371
@@ -109,6 +128,21 @@ tile,setup_slack_ns,0.052827
 tile,synth_cells,25060
 tile,timed_endpoints,38243
 tile,wire_length_um,271671
+tile_1000mhz,bench_steady_end_ns,41370
+tile_1000mhz,bench_steady_start_ns,16719
+tile_1000mhz,bench_step_cycles,8217
+tile_1000mhz,cell_area_um2,4673.11
+tile_1000mhz,core_area_um2,24119.3
+tile_1000mhz,die_area_um2,25479.8
+tile_1000mhz,excepted_endpoints,0
+tile_1000mhz,exceptions,5
+tile_1000mhz,hold_slack_ns,0.010952
+tile_1000mhz,period_ns,1
+tile_1000mhz,power_mw,89.9445
+tile_1000mhz,setup_slack_ns,0.10096
+tile_1000mhz,synth_cells,25406
+tile_1000mhz,timed_endpoints,38243
+tile_1000mhz,wire_length_um,274829
 tile_1100mhz,bench_steady_end_ns,37605
 tile_1100mhz,bench_steady_start_ns,15198
 tile_1100mhz,bench_step_cycles,8217
