@@ -27,8 +27,8 @@ tile: tile-place tile-modes tile-check tile-check-selftest tile-stage-selftest
 # new content, never on a newer date alone.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 define flow_stage
@@ -187,6 +187,7 @@ LANDING := tile-function,grade-tile-early grade-cluster-function,bench4-selftest
   cluster-power-sources-selftest,tile,tile-equiv,tile-equiv-selftest,tile-early,cluster-synth,cluster-equiv-synth,cluster-early,cluster
 
 ci:
+	$(MAKE) --no-print-directory grade-sources
 	tests/landing.sh $(LANDING)
 
 tile-function:
