@@ -154,42 +154,49 @@ other figures of the top in these notes are those of the releases before.
 The tile's GDS is the same file within one build; a GDS streamed again
 differs only in the write time in its header.
 
-1.1 GHz grade
-=============
+Release 1.5: one layout for 1.0 and 1.1 GHz
+===========================================
 
-Release 1.4 is a speed grade of release 1.3: the same function, laid out
-anew at both levels with ``clk`` at 909 ps (1.1 GHz). It drops into the
-die's floorplan in place of release 1.3. What changes for the chip team:
+Release 1.5 (ID version 0x04) holds ``op_ready``, ``res_valid`` and
+``apb_pready`` closed from the assertion of a reset of any width until the
+logic behind each pin has taken it, and ends an APB access that ``rst_n``
+hits in its last ``pclk`` cycle with ``apb_pslverr`` and read data 0. Its
+layout is the 1.1 GHz grade's flow run on the patched RTL, and the same GDS
+is signed off at 909 ps (1.1 GHz) and at 1,000 ps (1.0 GHz). It drops into
+the die's floorplan in place of releases 1.3 and 1.4, whose tops lack the
+reset gating. What changes for the chip team:
 
 * The cluster keeps release 1.3's L outline, its port names, sides and
   positions to the database unit, and the M8 and M9 mesh with its bump
-  sites. The tile keeps its outline and pins. Every layer of both levels is
-  new, so every mask changes.
-* ``clk`` runs at 909 ps in the func and mbist modes. Scan shift stays at
-  5 ns, ``pclk`` at 10 ns, and the router ports keep their 400 ps in and out,
-  counted as before from the cluster's mean clock arrival. The resets'
-  bound and the crossings are one core cycle, 909 ps. The tile's pins are
-  split 290 ps inside and 619 ps outside, which matters only to a team that
-  times the tile alone.
-* The cluster draws 814.7 mW at the testbench's workload (sign-off's
-  power check, each tile at its own 98.8 mW), about 1.16 A at 0.70 V, against
-  739.8 mW and 1.06 A for release 1.3. On the 140 ``VDD`` bumps that is
-  about 8.3 mA a bump on average. The static drop stays within the same
-  shares (see Power) on the same 16 µm pads.
-* The grade has its own Liberty views, SDC and netlists. ``make
-  handoff-1100`` writes them into ``build/handoff_1100mhz/`` in the layout
-  of release 1.3's hand-off, and ``make handoff`` keeps writing release 1.3's.
-  The grade's views are the only ones timed at 909 ps. Release 1.3's views
-  hold at 1.0 GHz only.
-* SLVT cells stand in both levels (2.3% of the tile's cells and 7.8% of the
-  top's in G5), in paths that repair swapped, so the cluster leaks more at
-  every corner. Flops, clock buffers, spares and decaps stay RVT and LVT.
+  sites. The tile keeps its outline and pins. Every layer of both levels
+  differs from release 1.3's, so every mask changes. The tile is release
+  1.4's, byte for byte.
+* At 1.1 GHz ``clk`` runs at 909 ps in the func and mbist modes, and the
+  resets' bound and the crossings are one core cycle, 909 ps. Scan shift
+  stays at 5 ns, ``pclk`` at 10 ns, and the router ports keep their 400 ps
+  in and out, counted as before from the cluster's mean clock arrival. The
+  tile's pins are split 290 ps inside and 619 ps outside at 909 ps and 350
+  and 650 ps at 1,000 ps, which matters only to a team that times the tile
+  alone.
+* The cluster draws 742.3 mW at 1.0 GHz and 815.1 mW at 1.1 GHz at the
+  testbench's workload (sign-off's power check, each tile at its own run's
+  89.9 and 98.8 mW), about 1.06 A and 1.16 A at 0.70 V. On the 140 ``VDD``
+  bumps that is at most about 8.3 mA a bump on average. The static drop
+  stays within the same shares (see Power) on the same 16 µm pads.
+* ``make handoff-1100`` writes the Liberty views, SDC of each mode at 909 ps
+  and netlists into ``build/handoff_1100mhz/``. The Liberty views, netlists,
+  SPEF and GDS serve both clocks. At 1.0 GHz the mode files are
+  ``constraints/tile/*.sdc`` and ``constraints/cluster/*.sdc``.
+* SLVT cells stand in both levels (2.3% of the tile's cells and 21.3% of the
+  top's), in paths that repair swapped, so the cluster leaks more at every
+  corner than release 1.3. Flops, clock buffers, spares and decaps stay RVT
+  and LVT.
 * The spares follow release 1.2's plan in the new layouts, so their names
-  and places differ from release 1.3's. The spare lists of the grade's
-  hand-off give them. Release 1.1's three registers are on the top's scan
-  chains, and the chains keep their count, ports and limits.
+  and places differ from release 1.3's. The spare lists of the hand-off give
+  them. Release 1.1's three registers are on the top's scan chains, and the
+  chains keep their count, ports and limits.
 
-The grade's figures are those of ``runs/release_1_4.rst``.
+The release's figures are those of ``runs/release_1_5.rst``.
 
 Hand-off views
 ==============

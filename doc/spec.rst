@@ -1615,14 +1615,15 @@ than sizing or buffering. Flops, clock gates, the clock tree's buffers,
 spares and decaps are kept out of SLVT, and ``make grade-vt-share`` fails on
 any of them in SLVT and on a share over the specification's 32% of cells.
 Rows next to SLVT cells take SLVT fillers, which hold no transistors. The
-share comes out low because few paths miss 909 ps: G5's tile has 2.3%
-SLVT cells and its top 7.8%.
+share stays under the ceiling because few paths miss 909 ps: G6's tile has
+2.3% SLVT cells and its top 21.3%, most of the top's in the repair's
+inverter pairs and slew buffers.
 
 At TT a ``BUFx2`` leaks 136 pW in RVT, 1,342 pW in LVT and 13,615 pW in SLVT,
 so an SLVT cell leaks about 10 times its LVT twin and 100 times its RVT one.
 Sign-off's power check reads the tile's leakage at TT as 1.297 mW in release
-1.3 and 1.302 mW in G5, most of it the SRAMs', and the top's own as
-0.015 mW and 0.038 mW.
+1.3 and 1.302 mW in G6, most of it the SRAMs', and the top's own as
+0.015 mW and 0.104 mW.
 
 A tree of SLVT buffers was tried at both levels (G2) and in the tile alone
 (G3). The tile's tree came 27 ps earlier, but the top's tree, which is
@@ -1634,7 +1635,7 @@ Clock plan
 ----------
 
 The tile's tree is built from its ``clk`` pin with a ``BUFx12`` root and
-``BUFx4`` to ``BUFx12`` LVT buffers at a skew limit of 30 ps. In G5 it reaches
+``BUFx4`` to ``BUFx12`` LVT buffers at a skew limit of 30 ps. In G6 it reaches
 the tile's registers at a mean of 231.6 ps at SS and 137.3 ps at FF, with
 19.1 ps of skew, and the macro clock pins are balanced with the flops.
 
@@ -1658,13 +1659,17 @@ so the top's registers must see the clock at a mean of at most about 700 ps
 at SS on extracted wires. The flow's clock stage reads the tree 50 to 85 ps
 later than extraction does, so the bound can fail there and close once the
 routes are extracted (G1 read −6.6 ps at the clock stage and +71.7 ps at
-sign-off). In G5 sign-off reads the top's mean arrival as 689.4 ps at SS.
+sign-off). In G6 sign-off reads the top's mean arrival as 654.6 ps at SS,
+and the reset ports meet their bound by 103.0 ps.
 
 Registers on both sides of a tile edge should see the clock within 30 ps.
 The tree is balanced with the tile's SS insertion, and the tile's tree scales
 from SS to FF by 0.58 while the top's scales by 0.66, so each tile's
 registers move 8 to 21 ps earlier against the top's at FF. ``make
-grade-edge-skew`` reads the difference for each tile at SS and FF.
+grade-edge-skew`` reads the difference for each tile at SS and FF. In G6
+tiles 4 and 5 see the clock 30.7 and 34.7 ps after the top's registers at SS,
+over this limit, while every path across their edges keeps over 200 ps of
+setup and 30 ps of hold.
 
 Hold
 ----
@@ -1673,8 +1678,8 @@ Hold is repaired at FF and SS in every mode from the clock stage on, with a
 margin of 10 ps at the tile and 5 ps in the top's last round. SLVT cells are
 the fastest at FF, so the grade takes them only by setup repair, ahead of
 each hold repair, and a swap that breaks hold is padded in the same stage.
-G5's tile holds 1,638 hold buffers (1,490 in release 1.3) and its top
-3,666 (1,721). Where the top's extra hold buffers stand was not analysed
+G6's tile holds 1,638 hold buffers (1,490 in release 1.3) and its top
+4,430 (1,721). Where the top's extra hold buffers stand was not analysed
 by stage.
 
 Layout
