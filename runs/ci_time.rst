@@ -126,3 +126,14 @@ CI did not grow, and it stays over the aim of 20 minutes for the reason
 above. The clone was taken before the bench's two stimulus cases and the
 530-cycle wait were committed (6b19239); those were timed in the work tree
 only (``eco3-bench-selftest`` about 270 s with the two cases).
+
+Release 1.5 checks the current top's sources in place of releases 1.0 to
+1.3's tops: the function check and the mutants of the patched sources
+(``grade-cluster-function``, ``grade-cluster-mutants`` on one core) and the
+self-test of the reset cases (``bench4-selftest``, 14 faulty copies), with the
+sources prepared once before the lanes. A clean clone at commit 27e1b81 ran
+``.ci/run`` with an empty home in 25 min 28 s, at a niceness of 10 beside the
+release run R8 (layouts, then the tiles' whole sign-off runs): all 15 targets
+pass. ``grade-cluster-function`` took 94 s and ``bench4-selftest`` 567 s in one
+lane, and ``grade-cluster-mutants`` 1,528 s, the whole run as long as that
+lane. CI stays over the aim of 20 minutes for the reason above.

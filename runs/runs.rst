@@ -626,3 +626,25 @@ their report.json.
      - DRC, LVS, routing pass; IR 0.42% / 1.89%
      - 54.7% / 70.0%
      - :doc:`release_1_4`
+   * - G6
+     - 363afd8
+     - both, release 1.5
+     - the top anew from the patched RTL by the grade's stages, the tile release 1.4's; whole runs ``tile_1100mhz``, ``tile_1000mhz``, ``cluster_1100mhz`` and ``cluster_1000mhz`` with ``--record``: SIGNOFF PASS, 28 and 29 checks; ``grade-edge-skew`` fails at SS (tiles 4 and 5 at +30.7 and +34.7 ps)
+     - +39.0 / +12.3 at 909 ps, +101.0 / +103.3 at 1,000 ps
+     - 0
+     - +11.0 / +7.5
+     - 0
+     - DRC, LVS, routing pass; IR 0.42% / 1.89%
+     - 54.7% / 69.9%
+     - :doc:`release_1_5`
+   * - R8
+     - 27e1b81
+     - both, release 1.5
+     - ``make signoff`` from a clean clone, 5,852 s: DEFs f809933a and b0ef6fc8 as G6; four whole runs SIGNOFF PASS with the release bars and the record met; 52 of 53 targets, ``grade-edge-skew`` failing as in G6
+     - +39.0 / +12.3 at 909 ps, +101.0 / +103.3 at 1,000 ps
+     - 0
+     - +11.0 / +7.5
+     - 0
+     - DRC, LVS, routing pass; IR 0.42% / 1.89%
+     - 54.7% / 69.9%
+     - :doc:`release_1_5`
