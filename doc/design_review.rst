@@ -554,4 +554,4 @@ the release run R5. A check marked planned does not exist yet.
        while the APB side's copy of the core reset, cleared at once by
        ``rst_n``, is 0 in an access's last cycle.
      - fixed in release 1.5
-     - bench run ``reset_core``, and ``make bench4-selftest``
+     - bench run ``reset_apb``, and ``make bench4-selftest``
